@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the hierarchy and the corners, the clock and power plans, and the design's own
+hazards. Each fault found is listed with the fix that the specification
+(doc/plan.rst) now carries and the test or run that covers it. Rows 13 to 16
+come from a second reading of the plan. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the write-back four edges after the read and four banks by
+       ``row[1:0]``, beat n reads the bank that beat n-4 writes, so every beat
+       collides and the filter stalls every second cycle.
+     - serious
+     - The write-back reaches its memory five ``adv`` edges after the read
+       (S5), so in a steady frame its bank is the read's minus one. The pending
+       register drains and refills on one edge and is replaced by a later
+       write-back to the same address.
+     - ``workload`` (``frame_cycles`` at most 1,038); pipeline model
+       (``make model``); ``resend`` and ``backpressure``
+   * - 2
+     - A collision stall that also stops the memories' clock can never drain
+       the pending write, and the filter hangs.
+     - serious
+     - A collision never stops the pipeline. The beat waits in T0 and the
+       slot becomes a bubble, whose edge writes the write-back or drains the
+       pending write. Each memory has its own clock gate, enabled by its
+       operation, BIST or reset. ``adv`` stays high while the pending write is
+       full.
+     - pipeline model (deadlock, lost write); ``backpressure`` (collisions
+       with output stalls)
+   * - 3
+     - With T0 behind the ``adv`` gate the first beat after idle is never
+       clocked in; a two-beat output skid buffer overflows because ``adv``
+       acts two edges late.
+     - serious
+     - T0 and T3 run on the free-running clock with their own handshakes; T3
+       is three beats deep and the room check counts the committed advances.
+     - ``backpressure`` (random ``flt_ready``); ``workload`` (bursts after
+       idle)
+   * - 4
+     - During reset ``adv`` is low, so gated flip-flops never see their
+       synchronous reset; BIST with no traffic gets no memory clock.
+     - serious
+     - Root and memory gates are also enabled during core reset and BIST. A
+       core reset discards the beats in flight and the pending write. BIST
+       starts only after ``CTRL.hold`` and a drained pipeline.
+     - ``reset_core`` (reset with the output stalled); ``bist``; four-state
+       simulation after reset (``make sim-poppy``)
+   * - 5
+     - A second compare pass made by freezing all stages doubles the latency at
+       ``LANES`` below 8.
+     - serious
+     - The sequencer admits a beat every second slot, the pipeline advances
+       every cycle and the lanes serve S2 and S2b in turn.
+     - ``make bench-lanes4``
+   * - 6
+     - After ``apb_rst_n`` alone a toggle handshake falls out of step; after
+       ``rst_n`` alone during a write ``apb_pready`` never rises.
+     - serious
+     - A four-phase handshake whose flip-flops on both sides are reset by
+       either reset; ``rst_n`` synchronised into ``apb_clk`` ends accesses
+       with ``apb_pslverr``; requests in flight at a reset are discarded; each
+       reset lasts at least 50 ns.
+     - ``reset_apb``, ``reset_core``, ``reset_both``
+   * - 7
+     - After a skipped frame a slot of frame f-5 still counts as support; a
+       repeated frame supports itself.
+     - moderate
+     - The slot table keeps a frame number and valid bit per slot; only
+       distances 1 to 4 are enabled.
+     - ``frames``
+   * - 8
+     - A resend after the next frame's ``sof`` is compared with a different
+       slot mask than its original.
+     - moderate
+     - Each window entry carries its original's mask.
+     - ``resend`` (resends across ``sof``)
+   * - 9
+     - The class counters count an original and its resend, some in the
+       wrong frame.
+     - moderate
+     - The counters keep the last eight output beats' counts, take the
+       original's back on a resend, and count by the header's frame.
+     - ``counters``
+   * - 10
+     - A resend flag for one pixel would rewrite the other seven lanes with
+       empty echoes.
+     - moderate
+     - A resend repeats the whole beat; unchanged lanes give the same result.
+     - ``resend`` (unchanged lanes)
+   * - 11
+     - Channel A's read bus crosses three macros, not two, and meets the M6
+       straps over the macro column.
+     - minor
+     - M6 straps over the macro column take at most a third of its tracks.
+     - floorplan check (``make check-floorplan``); global-route congestion
+       map of the slice
+   * - 12
+     - A beat that lands in an empty T0 raises ``adv`` one edge later, so the
+       latency is one cycle more than planned.
+     - minor
+     - The latency is counted with that cycle. The slice registers its inputs
+       at the spine edge before the read, so the total is 11 cycles (12 at
+       ``LANES`` below 8), within the 14 allowed.
+     - ``workload`` (``latency_cycles``)
+   * - 13
+     - Frames 0 to 4, then every second frame: at frame 18 (header 2) slot 1
+       still holds frame 1 and lies at distance 1 after the 4-bit wrap, so
+       17-frame-old data give support.
+     - serious
+     - At every ``sof`` an entry whose distance is not 1 to 4 becomes invalid
+       and stays so until a complete frame writes its slot.
+     - ``frames`` (every second frame past the wrap)
+   * - 14
+     - A core reset in mid-frame, followed by the rest of that frame without
+       ``sof``, leaves a slot marked complete that holds some pixels of an
+       older frame.
+     - serious
+     - An entry becomes valid only after 1,024 original beats of its frame
+       since ``sof`` with no reset between; a beat outside the frame in
+       progress makes its slot invalid.
+     - ``frames`` (reset in mid-frame)
+   * - 15
+     - The rule from support to class, the class codes and the use of the
+       stored support count were not stated, so the model could only copy the
+       RTL.
+     - serious
+     - The specification gives the class table (codes 0 to 3), the support
+       count and the hold rule that uses the stored support.
+     - every run compares each class with the reference model
+   * - 16
+     - A frame's counts were latched only eight beats into the next frame,
+       so they were missing while the laser is dark.
+     - moderate
+     - Counts are latched when the frame's last beat leaves T2; a later
+       resend of that frame corrects the latched counts.
+     - ``counters`` (read after the last beat with no later beats)

@@ -1,0 +1,346 @@
+Temporal consistency filter: interface
+======================================
+
+This is what the filter shows at its ports and registers. The beat formats,
+the classification and the memory schedule are in the specification
+(doc/plan.rst). Times are in cycles of the clock named; "edge" is a rising edge.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``pix_valid``
+     - in
+     - ``clk``
+     - input beat valid
+   * - ``pix_ready``
+     - out
+     - ``clk``
+     - input beat accepted at this edge if ``pix_valid`` is high; registered
+   * - ``pix_data[463:0]``
+     - in
+     - ``clk``
+     - header and eight input lanes
+   * - ``flt_valid``
+     - out
+     - ``clk``
+     - output beat valid; registered
+   * - ``flt_ready``
+     - in
+     - ``clk``
+     - output beat taken at this edge if ``flt_valid`` is high
+   * - ``flt_data[543:0]``
+     - out
+     - ``clk``
+     - header and eight output lanes
+   * - ``apb_clk``
+     - in
+     -
+     - APB clock, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``apb_clk``
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``apb_clk``
+     - byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``apb_clk``
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``apb_clk``
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - ``apb_clk``
+     - access ends in this cycle
+   * - ``apb_pslverr``
+     - out
+     - ``apb_clk``
+     - access ends with an error, valid with ``apb_pready``
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in func and bist, 1 in shift
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable, 0 in func and bist
+   * - ``scan_in[39:0]``
+     - in
+     - ``clk``, bit 39 ``apb_clk``
+     - scan chain inputs; bits 4k to 4k+3 are slice k's chains
+   * - ``scan_out[39:0]``
+     - out
+     - ``clk``, bit 39 ``apb_clk``
+     - scan chain outputs; low in the RTL, stitched by the flow
+
+Pixel and filtered streams
+--------------------------
+
+Both streams use valid/ready: a beat moves at an edge where valid and ready are
+both high. ``pix_valid`` must not wait for ``pix_ready``, and once raised it and
+``pix_data`` must hold until the beat moves. The filter keeps the same rule on
+``flt``: ``flt_valid`` does not wait for ``flt_ready``, and ``flt_valid`` and
+``flt_data`` hold until the beat moves. While ``flt_valid`` is low, ``flt_data``
+keeps the last beat that moved; it is undefined from a core reset until the
+first beat moves.
+
+``pix_ready`` is low while the core is in reset, while ``CTRL.hold`` is set and
+while BIST runs. Otherwise it is high whenever the input skid buffer has room,
+so a steady stream is accepted at one beat per cycle while ``flt_ready`` stays
+high. ``flt_ready`` may be low for any number of cycles; the filter then stops
+accepting within a few beats and loses nothing.
+
+Every accepted beat gives one output beat, in order, 11 cycles later when the
+filter is empty and ``flt_ready`` is high (12 at ``LANES`` below 8). A beat that
+waits in T0 behind a memory collision (plan, Admission and the memory schedule)
+comes out one or two cycles later.
+
+Registers
+---------
+
+The registers are in the ``clk`` domain and reached over APB. Accesses are
+32 bits wide; reserved bits read 0 and writes to them have no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5443_4601
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``hold``: ``pix_ready`` low; [1] ``bist_start``: writing 1
+       requests BIST, reads 1 until BIST starts
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x1
+     - [0] ``idle``: T0 to T3 and the pending write empty; [1] ``bist_busy``;
+       [2] ``bist_done``; [3] ``bist_pass``
+   * - 0x00C
+     - ``WINDOW``
+     - RW
+     - 0x1410
+     - [7:0] ``base`` in cm (reset 16); [15:8] ``slope`` in units of 2^-10
+       (reset 20)
+   * - 0x010
+     - ``RESEND_MISS``
+     - RO, write clears
+     - 0
+     - [15:0] resends whose original had left the window, saturating at
+       0xFFFF
+   * - 0x014
+     - ``FRAME_STATUS``
+     - RO
+     - 0
+     - [3:0] frame of the latched counts; [4] latched counts valid
+   * - 0x018
+     - ``COUNT_NEW``
+     - RO
+     - 0
+     - [14:0] echoes classed new in the latched frame
+   * - 0x01C
+     - ``COUNT_TRANSIENT``
+     - RO
+     - 0
+     - [14:0] echoes classed transient in the latched frame
+   * - 0x020
+     - ``COUNT_STABLE``
+     - RO
+     - 0
+     - [14:0] echoes classed stable in the latched frame
+   * - 0x024
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - bit 4k+b: macro of bank b in slice k failed the last BIST run
+
+A write to a read-only register other than ``RESEND_MISS`` is ignored and ends
+without an error. An access to any other address, or with ``apb_paddr[1:0]``
+not zero, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
+
+APB accesses
+------------
+
+An access follows APB: a setup cycle with ``apb_psel``, then access cycles with
+``apb_penable`` until ``apb_pready``. Every access is carried into the ``clk``
+domain by a four-phase handshake, so ``apb_pready`` rises a few ``apb_clk``
+cycles after the access phase begins (at least three). The register is read or
+written in the ``clk`` domain, once, when the request arrives there.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a resend and its original, within eight accepted beats
+     - the resend is compared with the original's pre-update word and mask;
+       both give output beats, in order; the memory ends with the resend's word;
+       the class counters hold the resend's classes in place of the original's
+   * - a resend whose original is more than eight accepted beats back
+     - compared with the stored word and a mask computed afresh;
+       ``RESEND_MISS`` counts it; the class counters leave it out
+   * - a write-back and a read in one bank at one edge
+     - the write-back waits in the pending register; the read sees the word
+       as it was before that write-back, which belongs to another pixel
+   * - a write-back and the pending write of the same address
+     - the write-back replaces the pending write, which is never written
+   * - a read of an address that a write-back or the pending write holds
+     - the beat waits in T0 until the write has reached the memory
+   * - the pending write and a read or write-back of its bank
+     - the pending write waits; it drains at the first edge when its bank is
+       free
+   * - an APB write to ``WINDOW`` while beats are in flight
+     - beats whose S1 stage comes after the write use the new value; which
+       beats those are is not specified
+   * - a read of the count registers and the latching of a frame, or a resend
+       that corrects the latched counts
+     - each register is read whole; registers read in separate accesses may
+       belong to different updates
+   * - a write to ``RESEND_MISS`` and a resend miss at the same edge
+     - the counter is cleared; that miss is not counted
+   * - a write of 1 to ``CTRL.bist_start`` while BIST runs
+     - ignored
+   * - BIST requested while beats are offered or in flight
+     - BIST waits until ``CTRL.hold`` is set and the pipeline and the pending
+       write have drained; ``pix_ready`` stays low while it runs
+   * - ``CTRL.hold`` cleared while BIST runs
+     - BIST goes on; ``pix_ready`` rises after it ends
+
+Resets
+------
+
+Each reset must be held low for at least 50 ns with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - every ``clk`` flip-flop takes its reset value; beats in T0 to T3 and the
+       pending write are discarded; the slot table becomes invalid, so the
+       next four complete frames rebuild the history; BIST stops and its
+       results clear; ``pix_ready`` and ``flt_valid`` are low until the reset
+       has ended and passed the synchronisers. APB accesses end at once with
+       ``apb_pslverr`` (read data 0, no effect) from the time the reset reaches
+       the ``apb_clk`` side until it has ended there
+   * - ``apb_rst_n``
+     - the APB interface and both sides of the handshake are reset;
+       ``apb_pready`` stays low until the reset has ended; the core, its
+       registers and the streams are not affected
+   * - both
+     - both effects
+
+An APB access in flight when ``rst_n`` arrives either ends normally before the
+reset reaches the ``apb_clk`` side, or ends with ``apb_pslverr``; in both cases
+every register holds its reset value after the reset. A write in flight when
+``apb_rst_n`` arrives takes effect if the ``clk`` side had already taken it,
+and is discarded otherwise; the master is reset with the interface and sees no
+end of that access. After either reset has ended, an access that begins in the
+first cycle is served normally, and a beat offered in the first cycle is
+accepted as soon as ``pix_ready`` rises.
+
+Slice ports
+-----------
+
+The slice is hardened and placed eight times. Every input but ``adv`` and every
+output is registered at the slice edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst``
+     - in
+     - core reset, active high, synchronous
+   * - ``adv``
+     - in
+     - pipeline advance, enables the root clock gates
+   * - ``ctrl_valid``
+     - in
+     - the slot holds a beat
+   * - ``ctrl_read``
+     - in
+     - the beat reads its bank
+   * - ``ctrl_bank[1:0]``, ``ctrl_addr[7:0]``
+     - in
+     - the beat's bank and address
+   * - ``ctrl_forward[7:0]``
+     - in
+     - one-hot window entry for a resend hit, else 0
+   * - ``ctrl_slot[1:0]``, ``ctrl_mask[3:0]``
+     - in
+     - slot written by the beat and slots enabled for support
+   * - ``ctrl_wb_write``, ``ctrl_wb_pend``, ``ctrl_drain``
+     - in
+     - at this slot's read edge: write-back to memory, write-back to the
+       pending register, pending write to memory
+   * - ``lane_in[55:0]``
+     - in
+     - the slice's input lane
+   * - ``win_base[7:0]``, ``win_slope[7:0]``
+     - in
+     - ``WINDOW`` fields
+   * - ``lane_out[65:0]``
+     - out
+     - output lane from S4
+   * - ``bist_en``
+     - in
+     - BIST running: macros driven by the BIST inputs
+   * - ``bist_write``, ``bist_read``, ``bist_addr[7:0]``, ``bist_data``
+     - in
+     - BIST operation on all four macros; ``bist_data`` is the word pattern
+       written and expected
+   * - ``bist_clear``
+     - in
+     - clears the fail bits
+   * - ``bist_fail[3:0]``
+     - out
+     - sticky fail bit of each macro
+   * - ``test_mode``, ``scan_en``
+     - in
+     - test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - the slice's scan chains

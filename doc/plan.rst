@@ -1,0 +1,524 @@
+Temporal consistency filter: specification
+==========================================
+
+The temporal consistency filter (TCF) sits between the depth engine and the
+packer of a 128x64-pixel flash lidar. For every echo of every pixel it looks up
+the same pixel's echoes of the last four frames, counts the frames that support
+the new range, flags the echo as new, transient or stable background, and
+passes the flagged beat on. The design is one hardened slice, ``tcf_slice``,
+placed eight times (``u_slice0`` to ``u_slice7``) under the top level ``tcf``,
+which distributes the input, schedules the memories, merges the output and
+holds the registers and the memory BIST controller.
+
+The process is ASAP7. The core clock ``clk`` runs at 943 ps (1.06 GHz) at the
+SS corner (0.63 V, 100 C). The port-level behaviour, the register map and the
+outcome of every request that can meet another are given in the interface
+specification (doc/interface.rst). This document gives the function, the
+pipeline, the memory schedule and the physical plan.
+
+Data flow
+---------
+
+The depth engine sends one beat per cycle: eight pixels of one sensor column,
+one for each slice. Slice k owns sensor rows 8k to 8k+7, so a beat's ``row``
+field (0 to 7) selects the row inside every slice at once. Within a frame, beats
+come column by column with ``row`` counting fastest, every pixel once, 1,024
+beats a frame.
+
+.. list-table:: Beat header (``pix_data[15:0]`` and ``flt_data[15:0]``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``row``
+     - row within each slice's eight rows
+   * - 9:3
+     - ``column``
+     - sensor column, 0 to 127
+   * - 10
+     - ``resend``
+     - the beat repeats an earlier beat of the same frame, column and row
+   * - 11
+     - ``sof``
+     - first beat of a frame; set exactly on column 0, row 0
+   * - 15:12
+     - ``frame``
+     - frame number, modulo 16
+
+Lane k of the input beat is ``pix_data[16+56k +: 56]``. It holds two echoes;
+echo e is ``lane[28e +: 28]``.
+
+.. list-table:: Echo (28 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 12:0
+     - ``amplitude``
+   * - 26:13
+     - ``range``, in cm
+   * - 27
+     - ``valid``
+
+Lane k of the output beat is ``flt_data[16+66k +: 66]``.
+
+.. list-table:: Output lane (66 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 55:0
+     - the input lane, unchanged
+   * - 58:56
+     - ``support`` of echo 0
+   * - 60:59
+     - ``class`` of echo 0
+   * - 63:61
+     - ``support`` of echo 1
+   * - 65:64
+     - ``class`` of echo 1
+
+Every accepted beat gives exactly one output beat, in the order of acceptance,
+with the input header unchanged. A resend gives an output beat of its own, which
+the packer uses in place of the original's.
+
+History word
+------------
+
+Each pixel has one 128-bit history word. It holds four frame slots; the slot of
+frame f is ``f[1:0]``.
+
+.. list-table:: History word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 30s+14 : 30s
+     - slot s (s = 0 to 3), echo 0: ``{valid, range[13:0]}``
+   * - 30s+29 : 30s+15
+     - slot s, echo 1: ``{valid, range[13:0]}``
+   * - 122:120
+     - stored support of echo 0 of the newest slot
+   * - 125:123
+     - stored support of echo 1 of the newest slot
+   * - 127:126
+     - ``tag``: the slot written last
+
+The memories are never cleared. Whether a slot holds usable data is decided by
+the sequencer's slot table (below), not by the word.
+
+A slice keeps its 1,024 words in four ``fakeram_256x128`` macros, one bank for
+each value of ``row[1:0]``. The address inside the bank is
+``{column[6:0], row[2]}``. Banks are numbered by ``row[1:0]`` and macro b of a
+slice is bank b.
+
+Classification
+--------------
+
+For a beat of frame f, the sequencer supplies a four-bit slot mask (next
+section). The slice compares each valid new echo with the eight stored echoes
+of the pre-update word.
+
+The match window of a new echo of range r is
+
+   w(r) = base + ((r x slope) >> 10)
+
+with ``base`` and ``slope`` the 8-bit fields of the ``WINDOW`` register, so the
+window is at most 4,334 cm and fits 13 bits. Stored echo (s, k) matches new echo
+e when ``mask[s]`` is set, the stored echo is valid, and
+``|r_e - r_stored| <= w(r_e)``.
+
+The support of a valid new echo is the number of slots s in which echo 0 or
+echo 1 matches, from 0 to 4. A stored echo that matches a later-frame echo is
+counted once per slot, never once per stored echo.
+
+The stored support count gives the classification hysteresis: a new echo is
+``held`` when it matches an echo k of the newest slot (slot ``tag``, if its mask
+bit is set) whose stored support is 3 or more. A stable background that drops
+out in one or two frames therefore stays stable as long as it is seen in the
+frame just before.
+
+.. list-table:: Class of an echo
+   :header-rows: 1
+
+   * - condition
+     - class
+     - code
+     - ``support`` output
+   * - echo not valid
+     - none
+     - 0
+     - 0
+   * - support 3 or 4, or held
+     - stable background
+     - 3
+     - support
+   * - support 0
+     - new
+     - 1
+     - 0
+   * - support 1 or 2, not held
+     - transient
+     - 2
+     - support
+
+The rows are applied from the top; the first that applies gives the class.
+
+The written-back word is the pre-update word with slot ``f[1:0]`` replaced by
+the beat's two echoes (``{valid, range}`` as received, also for an invalid
+echo), the stored support fields replaced by the two support outputs (0 for an
+invalid echo), and ``tag`` set to ``f[1:0]``. The other three slots are kept.
+
+Frame slots and masks
+---------------------
+
+The sequencer keeps a slot table with one entry per slot: a frame number
+(4 bits) and a valid bit. The entry of slot s is valid only while slot s holds
+one complete frame, every pixel of which was written since the last core reset
+and the last BIST run. The distance of slot s for frame f is
+``d = (f - number[s]) mod 16``.
+
+The mask of a beat of frame f has bit s set when entry s is valid and d is 1 to
+4. During frame f the slot ``f[1:0]`` still holds frame f-4 for every pixel not
+yet written in frame f, so all four slots take part in steady operation and the
+support reaches 4.
+
+The table is updated only by original beats (``resend`` = 0), at the cycle they
+are accepted by the sequencer:
+
+.. list-table:: Slot table updates
+   :header-rows: 1
+
+   * - event
+     - update
+   * - core reset, start of BIST
+     - every entry invalid; no frame in progress
+   * - original beat with ``sof`` of frame f
+     - if a frame is still in progress, its slot is made invalid; every entry
+       whose distance for f is not 1 to 4 is made invalid; frame f is in
+       progress with a beat count of 1
+   * - original beat of the frame in progress, not ``sof``
+     - the beat count is incremented
+   * - original beat that is not of the frame in progress (no ``sof``)
+     - the entry of slot ``f[1:0]`` is made invalid, since its write-back
+       changes that slot of one pixel
+   * - original beat of the frame in progress at column 127, row 7
+     - if the beat count, this beat included, is 1,024, entry ``f[1:0]``
+       becomes ``{f, valid}``, else it becomes invalid; no frame is in
+       progress afterwards
+
+The mask is evaluated after the update of the same beat. The expiry at each
+``sof`` keeps an entry from coming back into range when the 4-bit frame number
+wraps: a skipped frame makes the distance 5 or more at the next ``sof``, and
+the entry stays invalid until its slot is written again by a complete frame. A
+gap of 16 frames or more with no ``sof`` at all cannot be seen in a 4-bit frame
+number and is outside this specification.
+
+A repeated frame makes its own slot invalid at its ``sof`` (distance 0), so a
+frame never supports itself. A core reset in mid-frame leaves the rest of that
+frame stray, so its slot stays invalid until a later complete frame writes it.
+
+Pipeline
+--------
+
+The pipeline from T1 to T2, the slices included, advances on one enable,
+``adv``. ``adv`` is registered in the sequencer from registered state, so it
+acts two edges after the state that it was computed from. The input stage T0
+and the output stage T3 run on the free-running clock with their own
+handshakes.
+
+.. list-table:: Stages (``LANES`` = 8)
+   :header-rows: 1
+
+   * - stage
+     - level
+     - register at the end of the stage
+   * - T0
+     - top
+     - input skid buffer, two beats deep; ``pix_ready`` is registered
+   * - T1
+     - top
+     - broadcast register: the control word and the eight lanes
+   * - S0
+     - slice
+     - slice input register at the spine edge; it drives the read address and
+       the memory operations, which take place at the edge that ends S0 (the
+       read edge)
+   * - S1
+     - slice
+     - read-word register, after the pair mux, bank mux and forwarding mux;
+       the two windows
+   * - S2
+     - slice
+     - match bits of the compare lanes
+   * - S3
+     - slice
+     - support, class and the new word (output register)
+   * - S4
+     - slice
+     - write-back register and output lane, driven to the spine
+   * - S5
+     - slice
+     - the write-back reaches its memory, or the pending register, at the
+       edge that ends S4: five ``adv`` edges after the read
+   * - T2
+     - top
+     - output merge with the header from the sequencer's delay line; class
+       counters
+   * - T3
+     - top
+     - output skid buffer, three beats deep; ``flt_valid`` is registered
+
+A beat accepted at edge 0 is in T0 after it; ``adv`` rises at edge 1, the
+broadcast register takes the beat at edge 2, the slice input register at edge
+3, the read is at edge 4, the write-back register is loaded at edge 8, T2 at
+edge 9 and T3 at edge 10, and the beat is transferred at ``flt`` at edge 11.
+The port-to-port latency without contention is therefore 11 cycles, 12 at
+``LANES`` below 8, against the limit of 14. In a sustained stream the filter
+accepts and delivers one beat per cycle, so one frame takes 1,024 + 11 = 1,035
+cycles from its first input transfer to its last output transfer inclusive
+(limit 1,038).
+
+``adv`` is set for the next edge but one while a beat is in T0, in the
+broadcast register, in a slice stage or in T2, or while the pending write is
+full, and the output skid buffer has room for every beat that the advances
+already committed can bring. The room check counts the beats that T3 holds,
+one more if the registered ``adv`` moves a valid T2 beat into it, and one for
+the advance being decided, against three entries. With ``flt_ready`` high this
+sustains one beat per cycle.
+
+With ``adv`` low every stage from T1 to T2, every memory and the pending write
+hold their contents. The root clock gates of the slices and the gates of the
+top's pipeline registers take ``adv`` as their enable, so an idle or stalled
+filter stops those clocks. The gates are also enabled while the core is in
+reset and while BIST runs, so that the synchronous reset and the BIST reach
+every flip-flop and every macro.
+
+Admission and the memory schedule
+---------------------------------
+
+The sequencer decides the control of each beat from its header alone, in T1,
+and broadcasts a registered control word to all slices, which run in lockstep
+as datapaths. Each ``adv`` edge is one decision slot. In a slot the sequencer
+either admits the beat at the head of T0 or sends a bubble (a slot with
+``valid`` = 0). At ``LANES`` below 8 the slot after an admitted beat is always a
+bubble.
+
+A slot's read edge has up to three memory operations:
+
+- R: the read of the admitted beat, unless it is a resend that hits the window
+  (it then needs no read).
+- W: the write-back of the slot decided D slots earlier (D = 5 at ``LANES`` = 8,
+  6 below), if that slot held a beat.
+- P: the pending write, if full.
+
+Each bank takes one operation per edge. The sequencer holds a shadow of the
+pending write (valid, bank and address) in decision order, two slots ahead of
+the slices, and sets the control word's operation bits as follows.
+
+.. list-table:: Operations at a read edge
+   :header-rows: 1
+
+   * - case
+     - operations
+   * - W and P hold the same address, W's bank is not R's
+     - W is written; P is dropped, since W supersedes it
+   * - W and P hold the same address, W's bank is R's
+     - W replaces P
+   * - W's bank is not R's (or no R)
+     - W is written; P drains if its bank is neither R's nor W's
+   * - W's bank is R's, P empty
+     - W goes to P
+   * - W's bank is R's, P full with another bank
+     - P drains and W goes to P, on the same edge
+   * - no W
+     - P drains if its bank is not R's
+
+A beat is not admitted in a slot (the slot becomes a bubble and the beat waits
+in T0) when its read R would meet an address held by W or P, or when W's bank
+and P's bank are both R's bank with different addresses. The bubble's edge then
+writes W or drains P, so the beat is admitted in one of the next slots. In a
+steady frame the write-back's bank is the read's minus one and P stays empty.
+
+Forwarding and resends
+----------------------
+
+The sequencer keeps a window of the last R = 8 admitted beats, each with its
+frame, column, row and slot mask. A resend is matched against the window by
+frame, column and row, newest entry first.
+
+- Hit at distance d (1 to 8 admitted beats back): the beat is compared with
+  the pre-update word of its original (the word that the original read), and
+  its mask is the original's. The control word carries a one-hot forwarding
+  select for window entry d-1 and no read. Its write-back overwrites the
+  original's.
+- Miss: the beat reads the stored word, its mask is computed afresh, and the
+  ``RESEND_MISS`` status counter is incremented (saturating).
+
+Each slice keeps the pre-update words of the last eight admitted beats in a
+shift register that moves by one word for every admitted beat at its S1 edge.
+Entry 0 is the read-word register. Bubbles do not shift it, so the distance
+counts beats, not cycles, and the slice's entries stay aligned with the
+sequencer's window. A resend also enters the window, with its original's word
+and mask, so that a second resend of the same pixel sees the same history.
+
+The only same-address hazard is a resend, since a pixel's next original read
+comes 1,024 beats later. A write-back that is still pending when its pixel is
+read again is caught by the admission rule above.
+
+Compare lanes
+-------------
+
+``LANES`` (4 to 8, default 8) is the number of compare lanes in a slice. Lane i
+compares stored echo i (slot i/2, echo i mod 2) with both new echoes. At
+``LANES`` = 8 all sixteen comparisons take place in S2. At ``LANES`` below 8 the
+sequencer admits a beat every second slot; lanes 0 to ``LANES``-1 compare stored
+echoes 0 to ``LANES``-1 in S2 and stored echoes ``LANES`` to 7 in an extra stage
+S2b, in the next cycle, which the bubble leaves free. The latency grows by one
+cycle and D by one.
+
+``LANES`` is set to 8: see the trial synthesis in `Size`_.
+
+Class counters
+--------------
+
+The counters count, per frame, the valid echoes of each class (new, transient,
+stable). A beat is counted when it leaves T2.
+
+- An original beat with ``sof`` starts the running counts of its frame at zero
+  before it is counted.
+- An original beat of the running frame is counted there. The last beat of
+  the frame (column 127, row 7) latches the running counts, with the frame
+  number, into the registers ``COUNT_NEW``, ``COUNT_TRANSIENT``,
+  ``COUNT_STABLE`` and ``FRAME_STATUS``; the running counts then stop until the
+  next ``sof``.
+- A resend that hit the window takes back its original's counts and adds its
+  own, in the running counts if its frame is the running frame, or in the
+  latched counts if its frame is the latched one.
+- A beat of any other frame, and a resend that missed the window, is not
+  counted.
+
+The counters therefore keep the class counts of the last eight output beats,
+aligned with the sequencer's window. A frame's counts can be read as soon as its
+last beat has left T2, and a later resend of that frame corrects them.
+
+Memory BIST
+-----------
+
+``tcf_mbist`` runs March C- on all 32 macros in parallel, with all-zero and
+all-one words: up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
+up r0, one operation per cycle, 2,560 cycles. Each slice's ``tcf_bank`` muxes
+the BIST address, data and write enable onto its macros and compares every read
+word with the expected one; a mismatch sets a sticky fail bit for that macro.
+
+BIST is requested by writing 1 to ``CTRL.bist_start``. It starts once
+``CTRL.hold`` is set (so ``pix_ready`` is low) and the pipeline and the pending
+write have drained. It clears the fail bits and the slot table when it starts,
+since it overwrites every history word. At the end the 32 fail bits are copied to
+``BIST_FAIL`` and ``STATUS.bist_done`` and ``STATUS.bist_pass`` are set. A core
+reset aborts a run.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 943 ps in func and bist, 10 ns in shift
+     - core: top and slices
+   * - ``apb_clk``
+     - 10 ns in every mode
+     - APB interface, asynchronous to ``clk``
+
+``rst_n`` and ``apb_rst_n`` are asynchronous at the pins and are each
+synchronised into their own domain by two flip-flops; every flip-flop of the
+design then uses a synchronous reset. ``rst_n`` is also synchronised into
+``apb_clk`` and ``apb_rst_n`` into ``clk``. The flip-flops of the APB handshake,
+on both sides, are reset by either reset.
+
+A reset must be held for at least 50 ns (five ``apb_clk`` periods, 53 ``clk``
+periods) with both clocks running. This covers the two-stage synchronisers of
+the other domain, one period of uncertainty at each, and clears every pipeline
+stage, handshake and request in flight. What each reset does at the ports is
+given in the interface specification.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - settings
+   * - func
+     - ``clk`` 943 ps, ``apb_clk`` 10 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - shift
+     - both at 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - bist
+     - ``clk`` 943 ps, ``apb_clk`` 10 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST running
+
+Full scan uses muxed scan flip-flops with synchronous resets. Scan chains never
+cross clock domains. Each slice has four chains on ``clk`` with ports on its
+spine edge. The top has 40 scan inputs and outputs: bits 4k to 4k+3 are the
+chains of slice k, bits 32 to 38 the top's own chains on ``clk`` and bit 39 its
+chain on ``apb_clk``. No chain holds more than 1,000 flip-flops. Clock gates
+take ``scan_en`` or ``test_mode`` on their test enable.
+
+Units
+-----
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``tcf_input``
+     - T0 skid buffer and ``pix_ready``
+   * - ``tcf_sequencer``
+     - slot table, window match, admission and memory schedule, ``adv``,
+       broadcast register, header delay line
+   * - ``tcf_output``
+     - T2 merge and T3 skid buffer
+   * - ``tcf_counters``
+     - class counters and their resend window
+   * - ``tcf_apb``
+     - APB slave, four-phase handshake into ``clk``, register file
+   * - ``tcf_mbist``
+     - March C- controller
+   * - ``tcf_reset``
+     - reset synchronisers of both domains
+
+.. list-table:: Slice units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``tcf_bank``
+     - one macro pair, its BIST mux and comparator, instantiated twice
+   * - ``tcf_forward``
+     - window of pre-update words and the forwarding mux
+   * - ``tcf_window``
+     - the two match windows
+   * - ``tcf_compare``
+     - ``LANES`` compare lanes
+   * - ``tcf_classify``
+     - support, class and the new word
+   * - ``tcf_writeback``
+     - write-back register, pending register and the bank operations
+
+The wrappers ``tcf_sram`` (one ``fakeram_256x128``), ``tcf_clock_gate``
+(``ICGx1_ASAP7_75t_R``) and ``tcf_sync`` (two-flip-flop synchroniser) hold every
+macro, clock gate and synchroniser of the design.
+
+Size
+----
+
+The trial synthesis sets ``LANES`` and the planned cell counts; its figures are
+kept in the run records (runs/).
