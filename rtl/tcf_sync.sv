@@ -1,0 +1,24 @@
+module tcf_sync #(
+  parameter int WIDTH = 1,
+  parameter bit HAS_RESET = 1'b0,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (HAS_RESET && rst) begin
+      first_stage <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule
