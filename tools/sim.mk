@@ -1,0 +1,24 @@
+# simulation: verilator builds and runs the bench, poppy runs it in four states
+SIM_THREADS ?= 4
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 \
+    --threads 1 --build-jobs $(SIM_THREADS)
+
+# $(call sim_build,TOP,DIR,FILES): executable DIR/TOP
+sim_build = $(VERILATOR) $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o $(1) $(3)
+
+# $(call sim_run,TOP,DIR,PLUSARGS)
+sim_run = $(2)/$(1) $(3)
+
+# lines that the simulator prints after $finish
+SIM_TRAILER := ^- 
+
+POPPY ?= poppy
+
+# $(call sim_4state,TOP,FILELIST,SEED,PLUSARGS): compiles and runs in one step
+sim_4state = $(POPPY) sim -f $(2) --top $(1) --seed $(3) --timescale 1ns/1ps \
+    --threads 1 --build-threads $(SIM_THREADS) $(4)
+
+.PHONY: sim-poppy
+sim-poppy: bench-4state

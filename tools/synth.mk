@@ -1,0 +1,10 @@
+# synthesis of each level (make tcf_slice-synth), the top with the slice as a black box
+SYNTH_LEVELS := tcf_slice tcf
+
+define synth_level
+.PHONY: $(1)-synth
+$(1)-synth:
+	$$(call stage_run,$$(BUILD)/$(1)/synth/stamp,$$(call design_files,$(1)) constraints/$(1).sdc tools/synth.tcl flow/cells.tcl,$$(BUILD)/$(1)/synth/$(1).v,taskset -c $$(SLICE_CPUS) gatesyn tools/synth.tcl $(1) $$(BUILD)/$(1)/synth constraints/$(1).sdc $$(call design_files,$(1)) 2>&1 | tee $$(BUILD)/$(1)/synth/log)
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
