@@ -1,0 +1,59 @@
+# top level with the slice's views: make tcf-place, tcf-image, tcf-early
+# views of the placed slice: make tcf_slice-views
+
+TOP_THREADS ?= 6
+TOP_CPUS ?= 0-5
+TOP_DIR := $(BUILD)/tcf
+TOP_COMMON := flow/top/load.tcl flow/top/tcf.tcl flow/cells.tcl
+
+VIEW_DIR := $(BUILD)/tcf_slice/views
+SLICE_PLACED := $(BUILD)/tcf_slice/detail_place
+VIEW_FILES := $(VIEW_DIR)/tcf_slice.lef $(VIEW_DIR)/tcf_slice_ss.lib
+
+# the target that places the slice (left empty, the views come from the database as it stands)
+SLICE_PLACE_TARGET ?= tcf_slice-detail_place
+
+view_run = DATABASE=$(SLICE_PLACED)/tcf_slice.odb VIEW_DIR=$(VIEW_DIR) $(call top_layout_run,flow/views/$(1).tcl,$(VIEW_DIR)/$(2).log)
+
+.PHONY: tcf_slice-views tcf_slice-abstract
+tcf_slice-views: tcf_slice-abstract tcf_slice-timing-ss tcf_slice-timing-tt tcf_slice-timing-ff
+
+tcf_slice-abstract: $(SLICE_PLACE_TARGET)
+	$(call stage_run,$(VIEW_DIR)/abstract.stamp,$(SLICE_PLACED)/stamp flow/views/abstract.tcl flow/cells.tcl,$(VIEW_DIR)/tcf_slice.lef,$(call view_run,abstract,abstract))
+
+# one session a corner, since a session with several gives every view the slow clock-to-output
+# $(call view_corner,CORNER)
+define view_corner
+.PHONY: tcf_slice-timing-$(1)
+tcf_slice-timing-$(1): $$(SLICE_PLACE_TARGET)
+	$$(call stage_run,$$(VIEW_DIR)/timing_$(1).stamp,$$(SLICE_PLACED)/stamp flow/views/timing.tcl flow/cells.tcl constraints/tcf_slice.sdc,$$(VIEW_DIR)/tcf_slice_$(1).lib,CORNER=$(2) $$(call view_run,timing,timing_$(1)))
+endef
+
+$(eval $(call view_corner,ss,SS))
+$(eval $(call view_corner,tt,TT))
+$(eval $(call view_corner,ff,FF))
+
+top_run = STAGE_DIR=$(TOP_DIR)/$(1) NETLIST=$(TOP_DIR)/synth/tcf.v VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) \
+    $(call top_layout_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1)/log)
+
+# $(call top_stage,STAGE,PREVIOUS)
+define top_stage
+.PHONY: tcf-$(1)
+tcf-$(1): tcf-$(2) tcf_slice-views
+	$$(call stage_run,$$(TOP_DIR)/$(1)/stamp,$$(TOP_DIR)/$(2)/stamp flow/top/$(1).tcl $$(TOP_COMMON) constraints/tcf.sdc $$(VIEW_FILES),$$(TOP_DIR)/$(1)/tcf.odb,$$(call top_run,$(1)))
+endef
+
+$(eval $(call top_stage,floorplan,synth))
+$(eval $(call top_stage,grid,floorplan))
+$(eval $(call top_stage,global_place,grid))
+$(eval $(call top_stage,detail_place,global_place))
+
+.PHONY: tcf-place tcf-image tcf-early
+tcf-place: tcf-detail_place
+
+tcf-image: tcf-detail_place
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/detail_place/tcf.def VIEW_DIR=$(VIEW_DIR) IMAGE=$(TOP_DIR)/tcf.png \
+	    taskset -c $(TOP_CPUS) openroad -exit -no_init flow/top/image.tcl
+
+tcf-early: tcf-detail_place
+	signoff run signoff/tcf.toml --early $(TOP_DIR)/detail_place/tcf.def --out $(BUILD)/signoff_early_top

@@ -1,0 +1,11 @@
+source [file join [file dirname [file normalize [info script]]] .. cells.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef [file join $::env(VIEW_DIR) tcf_slice.lef]
+read_def $::env(DEF)
+
+# four pixels a micron, supply nets hidden so that the cells show
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
