@@ -57,8 +57,12 @@ module tcf_classify (
   // history word with the beat's slot, supports and tag replaced
   always_comb begin
     next_word = word;
-    next_word[30*slot +: 15] = {lane[27], lane[26:13]};
-    next_word[30*slot+15 +: 15] = {lane[55], lane[54:41]};
+    for (int s = 0; s < 4; s++) begin
+      if (slot == 2'(s)) begin
+        next_word[30*s +: 15] = {lane[27], lane[26:13]};
+        next_word[30*s+15 +: 15] = {lane[55], lane[54:41]};
+      end
+    end
     next_word[122:120] = support_out[0];
     next_word[125:123] = support_out[1];
     next_word[127:126] = slot;
