@@ -20,3 +20,7 @@ endef
 
 EQCHECK_LEVELS := tcf_slice
 $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+# tool-neutral name of the proof for the Makefile
+.PHONY: tcf_slice-equiv
+tcf_slice-equiv: tcf_slice-eqcheck
