@@ -40,13 +40,15 @@ top_run = STAGE_DIR=$(TOP_DIR)/$(1) NETLIST=$(TOP_DIR)/synth/tcf.v VIEW_DIR=$(VI
 define top_stage
 .PHONY: tcf-$(1)
 tcf-$(1): tcf-$(2) tcf_slice-views
-	$$(call stage_run,$$(TOP_DIR)/$(1)/stamp,$$(TOP_DIR)/$(2)/stamp flow/top/$(1).tcl $$(TOP_COMMON) constraints/tcf.sdc $$(VIEW_FILES),$$(TOP_DIR)/$(1)/tcf.odb,$$(call top_run,$(1)))
+	$$(call stage_run,$$(TOP_DIR)/$(1)/stamp,$$(TOP_DIR)/$(2)/stamp flow/top/$(1).tcl $$(TOP_COMMON) $$(STAGE_INPUTS_$(1)) constraints/tcf.sdc $$(VIEW_FILES),$$(TOP_DIR)/$(1)/tcf.odb,$$(call top_run,$(1)))
 endef
 
 $(eval $(call top_stage,floorplan,synth))
 $(eval $(call top_stage,grid,floorplan))
-$(eval $(call top_stage,global_place,grid))
-$(eval $(call top_stage,detail_place,global_place))
+$(eval $(call top_stage,scan_swap,grid))
+$(eval $(call top_stage,global_place,scan_swap))
+$(eval $(call top_stage,scan_stitch,global_place))
+$(eval $(call top_stage,detail_place,scan_stitch))
 
 .PHONY: tcf-place tcf-image tcf-early
 tcf-place: tcf-detail_place

@@ -1,14 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage global_place
+load_stage scan_stitch
 set_routing_layers -signal $signal_layers
 
-# one buffer at each port, the test inputs under case analysis buffered by hand
+# one buffer at each port
 estimate_parasitics -placement
 buffer_ports
-foreach port {test_mode scan_en} {
-    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
 
 # setup repair would take some of them out again, so each port's single buffer is kept
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage grid
+load_stage scan_swap
 set_routing_layers -signal $signal_layers
 
 # each slice's adv flop, and the inverter that follows its QN, start beside the slice's adv pin on

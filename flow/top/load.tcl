@@ -23,6 +23,12 @@ proc load_libraries {} {
 proc load_constraints {} {
     global platform_dir dont_use_cells
     read_sdc constraints/tcf.sdc
+    # the test controls stay free in the layout, so that scan_en gets a buffer tree and the
+    # shift paths are repaired as well. Sign-off's modes hold them by case analysis.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    # scan_en has its budget on clk, so its paths to the apb_clk flops would be timed against a
+    # clock of another period. Both clocks run at 10 ns in shift.
+    set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
     source [file join $platform_dir setRC.tcl]
     set_dont_use $dont_use_cells
 }

@@ -50,7 +50,12 @@ set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 starts_with POWER}
 set cut_pitch_m7 0.078
 set cut_pitch_m9 0.114
 
+# scan, seven chains on clk and one on apb_clk
+set scan_core_chains {32 33 34 35 36 37 38}
+set scan_bus_chain 39
+set scan_chain_limit 1000
+set sync_first_stage *.first_stage*
+
 # placement
 set place_density 0.60
-set port_buffer BUFx3_ASAP7_75t_SL
 set signal_layers M2-M7
