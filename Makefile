@@ -13,3 +13,26 @@ include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+
+# continuous integration: the README's test command
+SIGNOFF_JOBS ?= 8
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/tcf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf
+	signoff run signoff/tcf_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
+
+ci-flow:
+	$(MAKE) tcf_slice-gate
+	$(MAKE) tcf_slice-equiv
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) gate-selftest
+
+ci-early:
+	signoff run signoff/tcf_slice.toml --early $(BUILD)/tcf_slice/detail_place/tcf_slice.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf_slice
+	$(MAKE) tcf-synth tcf_slice-views
+	signoff run signoff/tcf.toml --early $(BUILD)/tcf/synth/tcf.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf
+
+test: ci

@@ -57,7 +57,7 @@ come from a second reading of the plan. Bench runs are named by their
        core reset discards the beats in flight and the pending write. BIST
        starts only after ``CTRL.hold`` and a drained pipeline.
      - ``reset_core`` (reset with the output stalled); ``bist``; four-state
-       simulation after reset (``make sim-poppy``)
+       simulation after reset (``make bench-4state``)
    * - 5
      - A second compare pass made by freezing all stages doubles the latency at
        ``LANES`` below 8.

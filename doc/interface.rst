@@ -220,14 +220,15 @@ Requests that meet
        as it was before that write-back, which belongs to another pixel
    * - a write-back and the pending write of the same address
      - the write-back replaces the pending write, which is never written
-   * - a read of an address that a write-back or the pending write holds
+   * - a read of an address that a write-back in flight or the pending
+       write holds
      - the beat waits in T0 until the write has reached the memory
    * - the pending write and a read or write-back of its bank
      - the pending write waits; it drains at the first edge when its bank is
        free
    * - an APB write to ``WINDOW`` while beats are in flight
-     - beats whose S1 stage comes after the write use the new value; which
-       beats those are is not specified
+     - beats that enter the slices after the new value has reached them use
+       it; which beats those are is not specified
    * - a read of the count registers and the latching of a frame, or a resend
        that corrects the latched counts
      - each register is read whole; registers read in separate accesses may

@@ -128,7 +128,8 @@ The match window of a new echo of range r is
 with ``base`` and ``slope`` the 8-bit fields of the ``WINDOW`` register, so the
 window is at most 4,334 cm and fits 13 bits. Stored echo (s, k) matches new echo
 e when ``mask[s]`` is set, the stored echo is valid, and
-``|r_e - r_stored| <= w(r_e)``.
+``|r_e - r_stored| <= w(r_e)``. A beat takes ``base`` and ``slope`` as they
+are when it enters the slice (S0).
 
 The support of a valid new echo is the number of slots s in which echo 0 or
 echo 1 matches, from 0 to 4. A stored echo that matches a later-frame echo is
@@ -209,7 +210,10 @@ are accepted by the sequencer:
        becomes ``{f, valid}``, else it becomes invalid; no frame is in
        progress afterwards
 
-The mask is evaluated after the update of the same beat. The expiry at each
+The mask of a beat is evaluated after that beat's own update, except the
+completion at the last beat, which counts from the next beat on, so that the
+last pixel of a frame sees its own slot's older frame like every other pixel.
+A resend does not update the table. The expiry at each
 ``sof`` keeps an entry from coming back into range when the 4-bit frame number
 wraps: a skipped frame makes the distance 5 or more at the next ``sof``, and
 the entry stays invalid until its slot is written again by a complete frame. A
@@ -337,8 +341,9 @@ the slices, and sets the control word's operation bits as follows.
      - P drains if its bank is not R's
 
 A beat is not admitted in a slot (the slot becomes a bubble and the beat waits
-in T0) when its read R would meet an address held by W or P, or when W's bank
-and P's bank are both R's bank with different addresses. The bubble's edge then
+in T0) when its read R would meet an address held by P or by any write-back
+still in flight (the last D slots, W included), or when W's bank and P's bank
+are both R's bank with different addresses. The bubble's edge then
 writes W or drains P, so the beat is admitted in one of the next slots. In a
 steady frame the write-back's bank is the read's minus one and P stays empty.
 
@@ -520,5 +525,91 @@ macro, clock gate and synchroniser of the design.
 Size
 ----
 
-The trial synthesis sets ``LANES`` and the planned cell counts; its figures are
-kept in the run records (runs/).
+``LANES`` sets the size of the compare stage only. The trial synthesis of the
+slice at ``LANES`` = 8, the largest legal value, gives 9,226 cells (2,192
+flip-flops), about a third of the 26,000 first estimated: the history lives in
+the macros, and the datapath around them is narrow. At ``LANES`` = 4 the extra
+stage S2b costs more flip-flops than the four lanes save (10,449 against
+11,254 generic cells in a plain logic synthesis), and the peak rate halves.
+``LANES`` is therefore 8, and the planned size of the slice is corrected to
+9,200 cells. The top's own logic gives 13,691 cells (4,446 flip-flops) against
+15,000 planned. Both counts are recorded in runs/trial_synthesis.rst.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The outline follows from the trial synthesis: 5,618 um2 of macros (four
+``fakeram_256x128`` of 16.72 x 84.0 um), 1,479 um2 of cells and 32 um2 of taps
+give 7,129 um2, and 54% utilization gives a core of 13,200 um2. At 3:2 and
+snapped to the site grid the core is 140.994 x 93.96 um inside a die of
+143.154 x 96.12 um (1.08 um margin), smaller than the plan's first estimate
+of 155 x 104 um.
+
+The macros stand upright along the slice's outer (west) edge as two pairs.
+From the outer edge: macro 0 (MY) flush with the core edge, channel A
+(10 um), macros 1 (R0) and 2 (MY) back to back, channel B (10 um), macro 3
+(R0). Each pair's pins face its channel, which holds the pair's input drivers,
+hold buffers, pair mux and BIST comparator. Macro b is bank b. The datapath
+(about 52 um wide after 2 um keep-outs) lies between macro 3 and the spine
+edge, with the forwarding window and the compare lanes in its middle.
+
+Every slice port is on the east (spine) edge on M4. ``clk`` is at the centre
+of the edge and ``adv`` 0.5 um above it. The inputs (scan, test, lane,
+window, reset and control word) lie north of the centre and the outputs
+(BIST, fail bits, output lane, scan) south of it, following the spine, whose
+input cluster is at its north end and output cluster at its south end.
+
+The slice routes signals on M1 to M6. Its grid has M1/M2 rails, M5 straps in
+pairs (0.12 um wide, 5.4 um pitch) that also reach the macros' M4 pins, and
+M6 straps in pairs (0.288 um wide, 5.4 um pitch), which are the slice's supply
+pins. Over the macro column the M6 straps take 176 of the 1,312 tracks (13%),
+well inside the third left free for the read buses, write word and addresses
+that cross the column.
+
+Top
+~~~
+
+The eight slices stand in two columns of four beside a 36 um spine: slices 0
+to 3 in the west column (R0) from north to south, slices 4 to 7 in the east
+column (MY), each with its ports facing the spine. Channels are 12 um between
+each column and the spine and 11.88 um between rows, with 12.96 um at the
+south edge and 12.15 um at the north edge. The row pitch is 108.0 um, the
+multiple of 2.16 um (the slice's row pair) nearest to the slice height plus
+12 um, so every slice keeps its row parity and its M4 pins on track. The east
+column's x is moved by 0.102 um onto the 0.108 um site grid. The die is
+therefore 346.41 x 445.23 um.
+
+All top pins are on M5 at a 0.144 um pitch, in a band centred on the spine:
+the pixel input, APB, clock, reset, test controls and scan inputs on the north
+edge, the filtered output and scan outputs on the south edge. Lanes are
+ordered by where they leave the spine towards their slice.
+
+The spine holds the input cluster, APB, BIST controller and sequencer at its
+north end and the output cluster at its south end; the counters settle in its
+middle. Top signals route on M1 to M7 and may cross the slices on M7. Each
+``adv`` flip-flop is placed beside its slice's ``adv`` pin and fixed.
+
+The top's grid adds M7 straps (0.544 um wide, 10.8 um pitch) over the whole
+die, joined to the slices' M6 pins with a via cut pitch of 0.078 um, and M8 and
+M9 meshes (1.6 um wide). The M9 straps lie under the bump grid: VDD columns
+every 50 um and VSS columns 25 um from them.
+
+Clocking
+--------
+
+``clk`` enters at the north edge and its tree runs down the spine. Each slice
+has its own tree from its clock pin, with its root clock gates side by side at
+the pin so that every sink sees the same gate depth, and the memories on the
+register tree. The top's tree is to feed each slice pin early by that slice's
+insertion delay, so that the skew across the hierarchy stays within 100 ps.
+``apb_clk`` has its own small tree at the north end of the spine.
+
+Power
+-----
+
+The static drop limit of 3% per rail at 1.25 times the peak workload is 2.4%
+at the peak workload that sign-off simulates, with each macro at 2.4 mW. The
+slice takes 0.8% and the top 1.6%, since their drops add.
