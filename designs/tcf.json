@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=resend",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=frames",
       "+test=counters",
       "+test=reset_core",

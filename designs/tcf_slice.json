@@ -47,6 +47,7 @@
       "+test=workload",
       "+test=resend",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=frames",
       "+test=counters",
       "+test=reset_core",

@@ -114,7 +114,11 @@ high. ``flt_ready`` may be low for any number of cycles; the filter then stops
 accepting within a few beats and loses nothing.
 
 Every accepted beat gives one output beat, in order, 11 cycles later when the
-filter is empty and ``flt_ready`` is high (12 at ``LANES`` below 8). A beat that
+filter is empty and ``flt_ready`` is high (12 at ``LANES`` below 8). The input
+skid buffer registers ``pix_ready`` for its second entry, so a stream that
+starts into an empty filter loses one cycle at its start; the beats after it
+take 10 cycles, and a frame sent back to back after another takes 1,034 cycles
+from first input to last output. A beat that
 waits in T0 behind a memory collision (plan, Admission and the memory schedule)
 comes out one or two cycles later.
 
@@ -273,9 +277,13 @@ reset reaches the ``apb_clk`` side, or ends with ``apb_pslverr``; in both cases
 every register holds its reset value after the reset. A write in flight when
 ``apb_rst_n`` arrives takes effect if the ``clk`` side had already taken it,
 and is discarded otherwise; the master is reset with the interface and sees no
-end of that access. After either reset has ended, an access that begins in the
-first cycle is served normally, and a beat offered in the first cycle is
-accepted as soon as ``pix_ready`` rises.
+end of that access. After ``apb_rst_n`` ends, an access that begins in the
+first cycle waits with ``apb_pready`` low until the release has passed the
+synchronisers and is then served normally. After ``rst_n`` ends, accesses end
+with ``apb_pslverr`` until the release has passed the synchronisers into
+``apb_clk`` (at most three ``apb_clk`` cycles), and are served normally from
+then on. A beat offered in the first cycle after ``rst_n`` ends is accepted as
+soon as ``pix_ready`` rises.
 
 Slice ports
 -----------
