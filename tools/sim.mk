@@ -1,4 +1,4 @@
-# simulation: verilator builds and runs the bench, poppy runs it in four states
+# the bench is built and run by verilator, and by poppy in four states
 SIM_THREADS ?= 4
 
 VERILATOR ?= verilator
@@ -12,7 +12,7 @@ sim_build = $(VERILATOR) $(VERILATOR_FLAGS) --top-module $(1) -Mdir $(2) -o $(1)
 sim_run = $(2)/$(1) $(3)
 
 # lines that the simulator prints after $finish
-SIM_TRAILER := ^- 
+SIM_TRAILER := ^-[ ]
 
 POPPY ?= poppy
 
