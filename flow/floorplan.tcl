@@ -33,6 +33,16 @@ set macro_height [expr {[[[dict get $macros 0] getMaster] getHeight] / double($d
 set macro_width [expr {[[[dict get $macros 0] getMaster] getWidth] / double($dbu)}]
 set rows_free [expr {int(($core_height - $macro_height) / $row_height / 2)}]
 set macro_y [expr {$core_margin + $rows_free * $row_height}]
+
+# the macros' M4 pins must lie on the M4 tracks, or the router finds no access to them
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_box [[[[dict get $macros 0] getMaster] findMTerm clk] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+while {(round($macro_y * $dbu) + $pin_offset - $m4_origin) % $m4_pitch} {
+    incr rows_free
+    set macro_y [expr {$core_margin + $rows_free * $row_height}]
+}
 set x $core_margin
 foreach {bank orientation space} $macro_column {
     set x [expr {ceil(($x + $space) / $site_width - 1e-6) * $site_width}]

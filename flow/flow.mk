@@ -10,6 +10,9 @@ FLOW_COMMON := flow/common.tcl flow/cells.tcl
 # inputs of single stages, beside the stage script and the common files
 STAGE_INPUTS_scan_swap := flow/scan.tcl
 STAGE_INPUTS_scan_stitch := flow/scan.tcl
+STAGE_INPUTS_cts := flow/corners.tcl tools/pnr.mk
+STAGE_INPUTS_route := flow/corners.tcl
+STAGE_INPUTS_final := flow/corners.tcl
 
 # a stage runs again only when the content of its inputs (previous stamp included) changes
 # $(call stage_run,STAMP,INPUTS,OUTPUT,COMMAND)
@@ -39,9 +42,22 @@ $(eval $(call layout_stage,$(1),scan_swap,grid))
 $(eval $(call layout_stage,$(1),global_place,scan_swap))
 $(eval $(call layout_stage,$(1),scan_stitch,global_place))
 $(eval $(call layout_stage,$(1),detail_place,scan_stitch))
+$(eval $(call layout_stage,$(1),cts,detail_place))
+$(eval $(call layout_stage,$(1),route,cts))
+$(eval $(call layout_stage,$(1),final,route))
 
-.PHONY: $(1)-place $(1)-image $(1)-early
+.PHONY: $(1)-place $(1)-image $(1)-early $(1)-gds $(1)-final-image
 $(1)-place: $(1)-detail_place
+
+# GDS from the final DEF, with the cells' own layout streamed in
+$(1)-gds: $(1)-final
+	$$(call stage_run,$$(BUILD)/$(1)/final/gds.stamp,$$(BUILD)/$(1)/final/$(1).def flow/stream.py,$$(BUILD)/$(1)/final/$(1).gds,\
+	    taskset -c $$(SLICE_CPUS) klayout -zz -r flow/stream.py -rd top_name=$(1) \
+	        -rd def_file=$$(BUILD)/$(1)/final/$(1).def -rd gds_file=$$(BUILD)/$(1)/final/$(1).gds 2>&1 | tee $$(BUILD)/$(1)/final/stream.log)
+
+$(1)-final-image: $(1)-final
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$(BUILD)/$(1)/final/$(1).def IMAGE=$$(BUILD)/$(1)/$(1)_final.png \
+	    openroad -exit -no_init flow/image.tcl
 
 $(1)-image: $(1)-detail_place
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$(BUILD)/$(1)/detail_place/$(1).def IMAGE=$$(BUILD)/$(1)/$(1).png \
