@@ -87,7 +87,7 @@ GATE_DATABASE := $(BUILD)/tcf_slice/global_place/tcf_slice.odb
 GATE_FAULTS := sdc_unmatched_port sdc_shift_only constrained_unclocked_register constrained_open_output \
     macro_off_grid macro_overlap macro_outside_core macro_unfixed supply_open_pin supply_stray_shape
 
-# each mode is read in a session of its own, so that no constraint of one mode hides a gap in another
+# each mode is read in a run of its own, so that no constraint of one mode hides a gap in another
 # $(call gate_check,DATABASE,SDC,REPORT_DIR)
 define gate_check
 mkdir -p $(3); failed=0; \

@@ -24,7 +24,7 @@ tcf_slice-views: tcf_slice-abstract tcf_slice-timing-ss tcf_slice-timing-tt tcf_
 tcf_slice-abstract: $(SLICE_PLACE_TARGET)
 	$(call stage_run,$(VIEW_DIR)/abstract.stamp,$(SLICE_PLACED)/stamp flow/views/abstract.tcl flow/cells.tcl,$(VIEW_DIR)/tcf_slice.lef,$(call view_run,abstract,abstract))
 
-# one session a corner, since a session with several gives every view the slow clock-to-output
+# one run a corner, since a run with several corners gives every view the slow clock-to-output
 # $(call view_corner,CORNER)
 define view_corner
 .PHONY: tcf_slice-timing-$(1)
@@ -98,10 +98,11 @@ tcf-signoff-layout: tcf-gds
 # timing of both levels at once, from each level's final netlist and parasitics
 FLAT_DIR := $(TOP_DIR)/flat_timing
 FLAT_SKEW_LIMIT ?= 100
+FLAT_SLACK_LIMIT ?= 0
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	set -o pipefail; SLICE_FINAL=$(BUILD)/tcf_slice/final TOP_FINAL=$(TOP_DIR)/final VIEW_DIR=$(VIEW_DIR) \
-	    REPORT_DIR=$(FLAT_DIR) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) THREADS=$(TOP_THREADS) \
+	set -o pipefail; SLICE_FINAL=$(BUILD)/tcf_slice/final TOP_FINAL=$(TOP_DIR)/final \
+	    REPORT_DIR=$(FLAT_DIR) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) SLACK_LIMIT=$(FLAT_SLACK_LIMIT) THREADS=$(TOP_THREADS) \
 	    $(call top_layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/log)

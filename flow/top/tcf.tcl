@@ -59,3 +59,11 @@ set sync_first_stage *.first_stage*
 # placement
 set place_density 0.60
 set signal_layers M2-M7
+
+# clock tree
+set clock_wire_layer M5
+set clock_layers M4-M6
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
