@@ -1,4 +1,5 @@
-# the bench is built and run by verilator, and by poppy in four states
+# the bench is built and run by verilator, and by poppy in four states, which also shifts the
+# netlists' scan chains
 SIM_THREADS ?= 4
 
 VERILATOR ?= verilator
@@ -19,6 +20,11 @@ POPPY ?= poppy
 # $(call sim_4state,TOP,FILELIST,SEED,PLUSARGS): compiles and runs in one step
 sim_4state = $(POPPY) sim -f $(2) --top $(1) --seed $(3) --timescale 1ns/1ps \
     --threads 1 --build-threads $(SIM_THREADS) $(4)
+
+# $(call sim_netlist,TOP,FILELIST,PLUSARGS): a netlist with the kit's cell models, from X and
+# without timing checks
+sim_netlist = $(POPPY) sim -f $(2) --top $(1) --timescale 1ns/1ps -nospecify \
+    --threads 1 --build-threads $(SIM_THREADS) $(3)
 
 .PHONY: sim-poppy
 sim-poppy: bench-4state
