@@ -21,8 +21,10 @@ name = "bist"
 sdc = ["constraints/tcf.sdc"]
 vars = { MODE = "bist" }
 
+# own model, with the stuck-bit hook that the BIST fault runs use
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv", "tb/tcf_bench_pkg.sv"]
 
 [[macro]]
 name = "tcf_slice"
