@@ -173,13 +173,14 @@ module tcf_sequencer #(
     table_frame_next = table_frame;
     progress_next = progress;
     progress_frame_next = progress_frame;
-    count_next = (beat_count == '1) ? beat_count : beat_count + 11'd1;
+    count_next = beat_count;
     if (head_sof) begin
       table_valid_next = table_valid & near & ~({4{progress}} & progress_slot);
       progress_next = 1'b1;
       progress_frame_next = head_frame;
       count_next = 11'd1;
     end else if (current) begin
+      count_next = (beat_count == '1) ? beat_count : beat_count + 11'd1;
       if (last_beat) begin
         table_valid_next = (table_valid & ~own) | ({4{complete}} & own);
         table_frame_next[head_frame[1:0]] = head_frame;
