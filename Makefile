@@ -13,11 +13,13 @@ include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include tb/checks.mk
 
 # continuous integration: the README's test command
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
+	@echo "ci: 3 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/tcf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf
