@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of the top: three feed points on the M9 strap under each bump."""
+"""Print the [power] sources of the top: feed points on the group of M9 straps under each bump."""
 
 import sys
 
@@ -9,6 +9,7 @@ VDD_X = 10.705
 VSS_OFFSET = 25.0
 FIRST_ROW = 20.0
 POINTS = (-5.0, 0.0, 5.0)
+GROUP = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 
 def columns(first):
@@ -26,7 +27,7 @@ def rows():
 
 
 def sources(first):
-    return [["M9", round(x, 3), round(y + step, 3)] for x in columns(first) for y in rows() for step in POINTS]
+    return [["M9", round(x + shift, 3), round(y + step, 3)] for x in columns(first) for shift in GROUP for y in rows() for step in POINTS]
 
 
 def toml_list(points):

@@ -1,10 +1,13 @@
 include = "signoff/tcf_slice.limits.toml"
 design = "designs/tcf_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/tcf_slice/synth/tcf_slice.v"
-def = "build/tcf_slice/final/tcf_slice.def"
-gds = "build/tcf_slice/final/tcf_slice.gds"
+synth = "$build/tcf_slice/synth/tcf_slice.v"
+def = "$build/tcf_slice/final/tcf_slice.def"
+gds = "$build/tcf_slice/final/tcf_slice.gds"
 
 [[mode]]
 name = "func"

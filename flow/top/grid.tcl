@@ -22,8 +22,16 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap_m5]
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $strap_m6]
 add_pdn_stripe -grid core -layer M7 {*}[dict_options $strap_m7]
-add_pdn_stripe -grid core -layer M8 {*}[dict_options $strap_m8]
-add_pdn_stripe -grid core -layer M9 {*}[dict_options $strap_m9]
+foreach shift $strap_m8_group {
+    set offset [expr {[dict get $strap_m8 offset] + $shift}]
+    add_pdn_stripe -grid core -layer M8 {*}[dict_options [dict replace $strap_m8 offset $offset]] -nets VDD
+    add_pdn_stripe -grid core -layer M8 {*}[dict_options [dict replace $strap_m8 offset [expr {$offset + $strap_m8_ground}]]] -nets VSS
+}
+foreach shift $strap_m9_group {
+    set offset [expr {[dict get $strap_m9 offset] + $shift}]
+    add_pdn_stripe -grid core -layer M9 {*}[dict_options [dict replace $strap_m9 offset $offset]] -nets VDD
+    add_pdn_stripe -grid core -layer M9 {*}[dict_options [dict replace $strap_m9 offset [expr {$offset + $strap_m9_ground}]]] -nets VSS
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -43,9 +43,14 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 8.4 pitch 20.0 offset 5.0}
-# one M9 strap under each bump column, the VSS columns 25 um east of the VDD columns
-set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 starts_with POWER}
+set strap_m8 {width 1.6 pitch 20.0 offset 5.0}
+# M8 and M9 are thin and limited to 2 um wide, so each strap position is a group of parallel straps 2.4 um apart
+set strap_m8_group {0.0 4.0}
+set strap_m8_ground 10.0
+# a group of five M9 straps under each bump column, the VSS columns 25 um east of the VDD columns
+set strap_m9 {width 1.6 pitch 50.0}
+set strap_m9_group {-8.0 -4.0 0.0 4.0 8.0}
+set strap_m9_ground 25.0
 # V6 cuts must stand at least 45 nm apart, and V8 arrays need a wider pitch too
 set cut_pitch_m7 0.078
 set cut_pitch_m9 0.114
