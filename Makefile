@@ -22,7 +22,7 @@ ci: ci-function ci-flow ci-early
 	@echo "ci: 3 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/tcf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf
+	signoff run signoff/tcf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf
 	signoff run signoff/tcf_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
 
 ci-flow:

@@ -106,3 +106,12 @@ flat-timing:
 	set -o pipefail; SLICE_FINAL=$(BUILD)/tcf_slice/final TOP_FINAL=$(TOP_DIR)/final \
 	    REPORT_DIR=$(FLAT_DIR) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) SLACK_LIMIT=$(FLAT_SLACK_LIMIT) THREADS=$(TOP_THREADS) \
 	    $(call top_layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/log)
+
+# hand-off views of the slice: the built views without the generator's first line
+HANDOFF_DIR := $(BUILD)/tcf_slice/handoff
+.PHONY: tcf_slice-handoff
+tcf_slice-handoff: tcf_slice-views
+	@mkdir -p $(HANDOFF_DIR)
+	for view in tcf_slice.lef tcf_slice_ss.lib tcf_slice_tt.lib tcf_slice_ff.lib; do \
+	    sed '1{/generated-by:/d}' $(VIEW_DIR)/$$view > $(HANDOFF_DIR)/$$view; \
+	done
