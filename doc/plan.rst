@@ -594,8 +594,12 @@ middle. Top signals route on M1 to M7 and may cross the slices on M7. Each
 
 The top's grid adds M7 straps (0.544 um wide, 10.8 um pitch) over the whole
 die, joined to the slices' M6 pins with a via cut pitch of 0.078 um, and M8 and
-M9 meshes (1.6 um wide). The M9 straps lie under the bump grid: VDD columns
-every 50 um and VSS columns 25 um from them.
+M9 meshes. M8 and M9 are thin and no wider than 2 um by the rules, so each M8
+strap position (20 um pitch) is a pair of 1.6 um straps and each bump column
+on M9 a group of five 1.6 um straps 4 um apart, about the width of a bump
+pad. The M9 groups lie under the bump grid: VDD columns every 50 um and VSS
+columns 25 um from them, with the bump rows every 50 um. With a single 1.6 um
+strap per column the top alone dropped 2.8%; the groups bring it to 0.7%.
 
 Clocking
 --------

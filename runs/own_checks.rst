@@ -1,0 +1,65 @@
+Own checks on the final netlists
+================================
+
+The checks that sign-off does not make, at commit 28f94ac on the routed
+databases of both levels (the top before its grid change; the netlists of
+the top and the slice are the same after it). Each has a self-test that makes
+it fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - result
+     - limit
+     - self-test
+   * - scan shift through every chain
+     - ``make scan-test``
+     - slice 4 x 548 flip-flops; top 32 slice chains, 626 + 6 x 625 on
+       ``clk``, 70 on ``apb_clk``; every chain shifted as traced
+     - every chain
+     - one slice chain cut at flop 275 fails ("no length fits")
+   * - no control output unknown after reset
+     - ``make bench-4state``
+     - BENCH PASS
+     -
+     - (the bench fails on an unknown ``pix_ready``, ``flt_valid``,
+       ``apb_pready`` or ``apb_pslverr``)
+   * - SLVT share of cells, final netlists
+     - ``make vt-share``
+     - top 6.80%, slice 0.75%, total 2.09%
+     - 35%
+     - a limit of 0% fails
+   * - memory BIST on the final netlists of both levels
+     - ``make bist-netlist``
+     - 32 of 32 macros pass; the planted faults are reported
+     - all 32
+     - a slice netlist with one macro data pin tied low reports
+       ``BIST_FAIL`` 0x11111111
+   * - idle standard-cell power against full load
+     - ``make idle-power``
+     - 7.08 mW idle against 79.90 mW, 8.9%
+     - 15%
+     - the full-load activity in place of the idle one gives 100%
+   * - IR drop at 1.25 x peak, both levels added
+     - ``make ir-total``
+     - first top grid: VDD 3.69%, VSS 3.88% (fail); see below
+     - 3%
+     - a limit of 0.1% fails; a report without the figure fails
+   * - flat timing and skew across the hierarchy
+     - ``make flat-timing``
+     - setup +8.8 ps, hold +6.4 ps, skew 30.3 ps
+     - 0 ps, 100 ps
+     - a skew limit of 1 ps or a slack limit of 50 ps fails
+
+Power is computed flat at TT from the simulator's activity on the whole chip
+(top netlist with all eight slices as their netlist), with the extracted
+parasitics of both levels; every pin is annotated. The idle window is the one
+that the bench's ``idle`` run prints.
+
+The IR figure of the first top grid was 0.320% + 2.632% for VDD and 0.311% +
+2.791% for VSS, times 1.25. After the grid change (runs/signoff_top.rst) the
+top reads 0.709% and 0.590%, which gives (0.320 + 0.709) x 1.25 = 1.29% for
+VDD and (0.311 + 0.590) x 1.25 = 1.13% for VSS; ``make ir-total`` is to be run
+again on the whole sign-off reports of that layout.

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is in ps at SS for
+setup and at FF for hold, with 5% derates, 10% on the memories and 30 ps /
+8 ps uncertainty; placement figures use ideal clocks. Each run's record is the
+file named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - slice trial synthesis
+     - 7155be9
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 6,799
+     - trial_synthesis.rst
+   * - top trial synthesis
+     - 7155be9
+     - synthesis
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 2,141 (own cells)
+     - trial_synthesis.rst
+   * - slice placement
+     - 7155be9
+     - detailed placement
+     - +68.5
+     - 0
+     - +15.4 (ideal)
+     -
+     -
+     - 7,188 (54.3%)
+     - slice_place.rst
+   * - top placement
+     - 7155be9
+     - detailed placement
+     - +6.0 (flow view), +41.1 (func)
+     - 0
+     - +24.6 (ideal)
+     - 1 gcell edge (trial route)
+     -
+     - 113,223 (73.6%)
+     - top_place.rst
+   * - slice route
+     - 100920d
+     - GDS, sign-off timing, layout, decks
+     - +62.8
+     - 0
+     - +9.6
+     - 0
+     - 0 (router), drc PASS
+     - 7,407 (55.9%)
+     - slice_route.rst
+   * - top route
+     - c56bdee
+     - GDS, sign-off timing and layout
+     - +30.2
+     - 0
+     - +8.7
+     - 0
+     - 0 (router); drc not run
+     - 3,670 (own cells)
+     - top_route.rst

@@ -1,0 +1,76 @@
+# Temporal consistency filter
+
+The temporal consistency filter (TCF) of a 128x64-pixel flash lidar compares
+every echo of every pixel with the same pixel's echoes of the last four frames,
+flags it as new, transient or stable background, and passes the flagged stream
+on at one beat (eight pixels) per cycle. It is one hardened slice, `tcf_slice`,
+placed eight times under the top level `tcf`, on ASAP7 at 943 ps (1.06 GHz at
+SS, 0.63 V, 100 C). The specification is doc/plan.rst, the port and register
+behaviour doc/interface.rst, integration notes doc/integration.rst.
+
+![placed top level](runs/tcf_place.png)
+
+## Targets and results
+
+Unless a row says otherwise, figures come from the whole sign-off runs at
+commit 4d9b9b3 (slice: runs/signoff_tcf_slice.txt; top: runs/signoff_top.rst)
+and from the project's own checks listed in runs/own_checks.rst.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| frame of 1,024 beats, first input to last output | 1,038 cycles | 1,035 | sign-off `bench` (workload run) |
+| port-to-port latency without contention | 14 cycles | 11 | sign-off `bench` |
+| setup at SS, slice / top (extracted, 5% OCV) | 0 ps | +62.8 / +48.3 ps | sign-off `slack` |
+| hold at FF, slice / top | 0 ps | +9.6 / +3.6 ps | sign-off `slack` |
+| flat setup / hold across both levels | 0 ps | +8.8 / +6.4 ps | `make flat-timing` |
+| clock skew across the hierarchy | 100 ps | 30.3 ps | `make flat-timing` |
+| SLVT share of cells (final netlists) | 35% | top 6.8%, slice 0.75%, total 2.1% | `make vt-share` |
+| static IR drop at 1.25 x peak, both levels | 3% per rail | 1.29% VDD, 1.13% VSS | sign-off `ir` (slice 0.32%, top 0.71%) |
+| idle standard-cell power | 15% of full load | 8.9% | `make idle-power` |
+| memory BIST on the final netlists | all 32 pass | 32 pass | `make bist-netlist`, sign-off `gatesim` |
+| slice cells (synthesis) | 52,000 (planned 9,200) | 9,222 | sign-off `size` |
+| top's own cells (synthesis) | 30,000 | 13,691 | sign-off `size` |
+| slice outline, utilization | 3:2, 54% | 140.99 x 93.96 um core, 55.9% routed | sign-off `placement` |
+| scan chains | 1,000 flip-flops, one clock each | slice 4 x 548; top 7 x 626 or 625 (clk), 70 (apb_clk) | `make scan-test` |
+| DRC, LVS | no marker | slice and top pass (sampled windows) | sign-off `drc`, `lvs` |
+| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 96.7% and 90% | sign-off `coverage`, `mutants` |
+
+## State
+
+The slice is signed off: its whole sign-off run gives SIGNOFF PASS. The top's
+first whole run failed structure (unread write-data bits 31 to 16), crossings
+(the APB handshake not yet listed) and ir (2.79% against 1.6%); the first two
+are now entered with their reasons, and the top's grid was changed so that its
+ir check reads 0.71%. The second whole run of the top is recorded in
+runs/signoff_top.rst, and whatever it leaves open stands in signoff/pending.
+The design is not signed off until one whole run passes at both levels.
+
+RTL freeze is declared at commit a0285d6: from there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outlines derived at freeze (doc/plan.rst, Floorplan) are sign-off goals of both
+levels.
+
+Open: the slice's hand-off views are rebuilt by make but not yet committed and
+compared by sign-off; three mutation survivors that cannot change any output
+are explained in runs/mutants_yosys_read.rst; the DRC deck runs on a sample of
+windows only.
+
+## Use
+
+    make ci            # the test command: sign-off's function checks, the slice flow
+                       # through placement with its gate, equivalence, floorplan checks,
+                       # and the early constraint checks of both levels
+    make bench         # all testbench runs in Verilator
+    make bench-lanes4  # the same bench with four compare lanes
+    make bench-4state  # one four-state run: no control output unknown after reset
+    make model         # the protocol models (installs rumur; outside CI)
+    make tcf_slice-gds tcf-gds        # both levels to GDS, with the slice's views
+    make scan-test vt-share bist-netlist idle-power ir-total flat-timing
+
+build/ holds every result and is rebuilt by make from the committed files.
+
+The project needs the sign-off command `signoff` (signoff/ holds its
+configuration and the locked limits) and the team's synthesis, layout,
+simulation and equivalence tools, which are named only in tools/
+(tools/README.rst gives their versions and steps). Verilator, Yosys, OpenROAD
+and KLayout are used as installed.
