@@ -599,7 +599,8 @@ strap position (20 um pitch) is a pair of 1.6 um straps and each bump column
 on M9 a group of five 1.6 um straps 4 um apart, about the width of a bump
 pad. The M9 groups lie under the bump grid: VDD columns every 50 um and VSS
 columns 25 um from them, with the bump rows every 50 um. With a single 1.6 um
-strap per column the top alone dropped 2.8%; the groups bring it to 0.7%.
+strap per column the top alone dropped 2.8% on VSS; the groups bring it to
+1.5% on VDD and 1.7% on VSS, against the top's share of 1.6%.
 
 Clocking
 --------

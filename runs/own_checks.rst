@@ -59,7 +59,9 @@ parasitics of both levels; every pin is annotated. The idle window is the one
 that the bench's ``idle`` run prints.
 
 The IR figure of the first top grid was 0.320% + 2.632% for VDD and 0.311% +
-2.791% for VSS, times 1.25. After the grid change (runs/signoff_top.rst) the
-top reads 0.709% and 0.590%, which gives (0.320 + 0.709) x 1.25 = 1.29% for
-VDD and (0.311 + 0.590) x 1.25 = 1.13% for VSS; ``make ir-total`` is to be run
-again on the whole sign-off reports of that layout.
+2.791% for VSS, times 1.25. On the changed grid the top's whole sign-off run
+reads 1.52% and 1.66%, which gives (0.320 + 1.52) x 1.25 = 2.30% for VDD and
+(0.311 + 1.656) x 1.25 = 2.46% for VSS. A ``--only ir`` run on the changed
+grid had first read 0.71% and 0.59%: that run counted only the top's own
+cells (17.5 mW of the 204 mW), because the slices' power comes from their own
+level's run, so only the whole run's figure stands.

@@ -8,7 +8,7 @@ placed eight times under the top level `tcf`, on ASAP7 at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). The specification is doc/plan.rst, the port and register
 behaviour doc/interface.rst, integration notes doc/integration.rst.
 
-![placed top level](runs/tcf_place.png)
+![routed top level](runs/tcf_route.png)
 
 ## Targets and results
 
@@ -25,7 +25,8 @@ and from the project's own checks listed in runs/own_checks.rst.
 | flat setup / hold across both levels | 0 ps | +8.8 / +6.4 ps | `make flat-timing` |
 | clock skew across the hierarchy | 100 ps | 30.3 ps | `make flat-timing` |
 | SLVT share of cells (final netlists) | 35% | top 6.8%, slice 0.75%, total 2.1% | `make vt-share` |
-| static IR drop at 1.25 x peak, both levels | 3% per rail | 1.29% VDD, 1.13% VSS | sign-off `ir` (slice 0.32%, top 0.71%) |
+| static IR drop at 1.25 x peak, both levels | 3% per rail | 2.30% VDD, 2.46% VSS | `make ir-total` on sign-off `ir` (slice 0.32% / 0.31%, top 1.52% / 1.66%) |
+| static IR drop, top's share at the peak | 1.6% | VDD 1.52%, VSS 1.66% (open) | sign-off `ir` |
 | idle standard-cell power | 15% of full load | 8.9% | `make idle-power` |
 | memory BIST on the final netlists | all 32 pass | 32 pass | `make bist-netlist`, sign-off `gatesim` |
 | slice cells (synthesis) | 52,000 (planned 9,200) | 9,222 | sign-off `size` |
@@ -40,9 +41,11 @@ and from the project's own checks listed in runs/own_checks.rst.
 The slice is signed off: its whole sign-off run gives SIGNOFF PASS. The top's
 first whole run failed structure (unread write-data bits 31 to 16), crossings
 (the APB handshake not yet listed) and ir (2.79% against 1.6%); the first two
-are now entered with their reasons, and the top's grid was changed so that its
-ir check reads 0.71%. The second whole run of the top is recorded in
-runs/signoff_top.rst, and whatever it leaves open stands in signoff/pending.
+are now entered with their reasons, and the top's grid was changed, which
+brought the drop to 1.52% on VDD and 1.66% on VSS. The second whole run of the
+top (runs/signoff_top.rst) leaves only that VSS figure open, against the top's
+1.6% share; it stands in signoff/pending. Both levels added stay inside the
+specification's 3% at 1.25 times the peak.
 The design is not signed off until one whole run passes at both levels.
 
 RTL freeze is declared at commit a0285d6: from there on an RTL change needs a
