@@ -1,10 +1,9 @@
 Own checks on the final netlists
 ================================
 
-The checks that sign-off does not make, at commit 28f94ac on the routed
-databases of both levels (the top before its grid change; the netlists of
-the top and the slice are the same after it). Each has a self-test that makes
-it fail once on a bad input.
+The checks that sign-off does not make, run on the routed databases of both
+levels at commit 4d9b9b3 (the layout of the top's second whole sign-off run).
+Each has a self-test that makes it fail once on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,7 @@ it fail once on a bad input.
        ``apb_pready`` or ``apb_pslverr``)
    * - SLVT share of cells, final netlists
      - ``make vt-share``
-     - top 6.80%, slice 0.75%, total 2.09%
+     - top 10.36%, slice 0.75%, total 2.78% (eight slices and the top)
      - 35%
      - a limit of 0% fails
    * - memory BIST on the final netlists of both levels
@@ -39,17 +38,18 @@ it fail once on a bad input.
        ``BIST_FAIL`` 0x11111111
    * - idle standard-cell power against full load
      - ``make idle-power``
-     - 7.08 mW idle against 79.90 mW, 8.9%
+     - 7.04 mW idle against 79.88 mW, 8.8%
      - 15%
      - the full-load activity in place of the idle one gives 100%
    * - IR drop at 1.25 x peak, both levels added
      - ``make ir-total``
-     - first top grid: VDD 3.69%, VSS 3.88% (fail); see below
+     - VDD 2.30%, VSS 2.46%; the first top grid gave 3.69% and 3.88%
      - 3%
      - a limit of 0.1% fails; a report without the figure fails
    * - flat timing and skew across the hierarchy
      - ``make flat-timing``
-     - setup +8.8 ps, hold +6.4 ps, skew 30.3 ps
+     - setup +18.8 ps (bist, SS), hold +8.8 ps (FF), skew 36.8 ps, on the
+       layout of 4d9b9b3 (+8.8, +6.4 and 30.3 ps on the first top grid)
      - 0 ps, 100 ps
      - a skew limit of 1 ps or a slack limit of 50 ps fails
 

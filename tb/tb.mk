@@ -59,10 +59,10 @@ bench-4state:
 	echo "$$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_DIR)/4state/run.log
 
-# scan shift and threshold flavours of the placed netlists, at either stage
+# scan shift and threshold flavours of the final netlists (placed ones by setting the paths)
 VERIFY_DIR := $(BUILD)/verify
-VERIFY_SLICE_NETLIST ?= $(BUILD)/tcf_slice/detail_place/tcf_slice.v
-VERIFY_TOP_DEF ?= $(BUILD)/tcf/detail_place/tcf.def
+VERIFY_SLICE_NETLIST ?= $(BUILD)/tcf_slice/final/tcf_slice.v
+VERIFY_TOP_DEF ?= $(BUILD)/tcf/final/tcf.def
 VERIFY_TOP_NETLIST ?= $(VERIFY_DIR)/netlist/tcf.v
 VERIFY_BLOCK_LEFS ?= $(BUILD)/tcf_slice/views/tcf_slice.lef
 SCAN_DIR := $(VERIFY_DIR)/scan

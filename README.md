@@ -12,9 +12,10 @@ behaviour doc/interface.rst, integration notes doc/integration.rst.
 
 ## Targets and results
 
-Unless a row says otherwise, figures come from the whole sign-off runs at
-commit 4d9b9b3 (slice: runs/signoff_tcf_slice.txt; top: runs/signoff_top.rst)
-and from the project's own checks listed in runs/own_checks.rst.
+Unless a row says otherwise, figures come from the whole sign-off runs (the
+slice at commit 9589a40, runs/signoff_tcf_slice.txt; the top at commit
+4d9b9b3, runs/signoff_top.rst; the slice's inputs are the same at both) and
+from the project's own checks on the layouts of 4d9b9b3 (runs/own_checks.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,12 +23,12 @@ and from the project's own checks listed in runs/own_checks.rst.
 | port-to-port latency without contention | 14 cycles | 11 | sign-off `bench` |
 | setup at SS, slice / top (extracted, 5% OCV) | 0 ps | +62.8 / +48.3 ps | sign-off `slack` |
 | hold at FF, slice / top | 0 ps | +9.6 / +3.6 ps | sign-off `slack` |
-| flat setup / hold across both levels | 0 ps | +8.8 / +6.4 ps | `make flat-timing` |
-| clock skew across the hierarchy | 100 ps | 30.3 ps | `make flat-timing` |
-| SLVT share of cells (final netlists) | 35% | top 6.8%, slice 0.75%, total 2.1% | `make vt-share` |
+| flat setup / hold across both levels | 0 ps | +18.8 / +8.8 ps | `make flat-timing` |
+| clock skew across the hierarchy | 100 ps | 36.8 ps | `make flat-timing` |
+| SLVT share of cells (final netlists) | 35% | top 10.4%, slice 0.75%, total 2.8% | `make vt-share` |
 | static IR drop at 1.25 x peak, both levels | 3% per rail | 2.30% VDD, 2.46% VSS | `make ir-total` on sign-off `ir` (slice 0.32% / 0.31%, top 1.52% / 1.66%) |
 | static IR drop, top's share at the peak | 1.6% | VDD 1.52%, VSS 1.66% (open) | sign-off `ir` |
-| idle standard-cell power | 15% of full load | 8.9% | `make idle-power` |
+| idle standard-cell power | 15% of full load | 8.8% (7.04 of 79.88 mW) | `make idle-power` |
 | memory BIST on the final netlists | all 32 pass | 32 pass | `make bist-netlist`, sign-off `gatesim` |
 | slice cells (synthesis) | 52,000 (planned 9,200) | 9,222 | sign-off `size` |
 | top's own cells (synthesis) | 30,000 | 13,691 | sign-off `size` |
