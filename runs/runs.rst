@@ -79,3 +79,33 @@ file named.
      - 0 (router); drc not run
      - 3,670 (own cells)
      - top_route.rst
+   * - slice whole sign-off
+     - 9589a40
+     - SIGNOFF PASS
+     - +62.8
+     - 0
+     - +9.6
+     - 0
+     - 0 (router), drc PASS
+     - 1,719 cells (55.9%)
+     - signoff_tcf_slice.txt
+   * - top whole sign-off, first
+     - 8a65545
+     - SIGNOFF FAIL (structure, crossings, ir)
+     - +48.3
+     - 0
+     - +3.6
+     - 0
+     - 0 (router), drc PASS
+     - 3,507 (own cells)
+     - signoff_top.rst
+   * - top whole sign-off, second
+     - 4d9b9b3
+     - SIGNOFF FAIL (ir, VSS 1.66%)
+     - +34.7
+     - 0
+     - +8.5
+     - 0
+     - 0 (router), drc PASS
+     - 3,503 (own cells)
+     - signoff_top.rst

@@ -51,9 +51,22 @@ At commit 4d9b9b3 with ``signoff run signoff/tcf.toml --record -j 6``.
      - 1.52% / 1.66%
    * - setup at SS / hold at FF (ps)
      - +48.3 / +3.6
-     - SECOND_SLACK
+     - +34.7 / +8.5
    * - power
      - 204 mW
      - 204 mW
 
-VERDICT_SECOND
+Verdict: SIGNOFF FAIL with 28 checks passed and ir failed on VSS alone::
+
+   FAIL  ir   drop/VSS: 1.6557 % (at most 1.6), 11.6 mV at u_slice2 (71.577, 168.453)
+   PASS  drc  3 of 3 items passed (315 of the die's 1575 windows)
+   PASS  levels, goals, slack (54), clocks (24), gatesim (24), mutants, coverage
+
+The clock skew is 19.1 ps and the port skew 8.2 ps. Power is 203.6 mW, of which
+186.2 mW are the slices (23.27 mW each, from their own run) and their macros.
+The worst VSS point lies in slice 2, midway between two VSS bump columns, so
+the remaining drop is lateral, in M8 and M7 over the slices. Both levels added
+at 1.25 times the peak give 2.46% (``make ir-total``), inside the
+specification's 3%; the top's locked share of 1.6% is missed by 0.06 points
+and is listed in signoff/pending. The next step is denser M7 straps over the
+slices, which the top signals share, so it needs a new route and a whole run.

@@ -21,8 +21,8 @@ from the project's own checks on the layouts of 4d9b9b3 (runs/own_checks.rst).
 |---|---|---|---|
 | frame of 1,024 beats, first input to last output | 1,038 cycles | 1,035 | sign-off `bench` (workload run) |
 | port-to-port latency without contention | 14 cycles | 11 | sign-off `bench` |
-| setup at SS, slice / top (extracted, 5% OCV) | 0 ps | +62.8 / +48.3 ps | sign-off `slack` |
-| hold at FF, slice / top | 0 ps | +9.6 / +3.6 ps | sign-off `slack` |
+| setup at SS, slice / top (extracted, 5% OCV) | 0 ps | +62.8 / +34.7 ps | sign-off `slack` |
+| hold at FF, slice / top | 0 ps | +9.6 / +8.5 ps | sign-off `slack` |
 | flat setup / hold across both levels | 0 ps | +18.8 / +8.8 ps | `make flat-timing` |
 | clock skew across the hierarchy | 100 ps | 36.8 ps | `make flat-timing` |
 | SLVT share of cells (final netlists) | 35% | top 10.4%, slice 0.75%, total 2.8% | `make vt-share` |
@@ -44,8 +44,9 @@ first whole run failed structure (unread write-data bits 31 to 16), crossings
 (the APB handshake not yet listed) and ir (2.79% against 1.6%); the first two
 are now entered with their reasons, and the top's grid was changed, which
 brought the drop to 1.52% on VDD and 1.66% on VSS. The second whole run of the
-top (runs/signoff_top.rst) leaves only that VSS figure open, against the top's
-1.6% share; it stands in signoff/pending. Both levels added stay inside the
+top (runs/signoff_top.rst, SIGNOFF FAIL with 28 checks passed) leaves only that
+VSS figure open, against the top's 1.6% share; it stands in signoff/pending,
+which was written after that run had started. Both levels added stay inside the
 specification's 3% at 1.25 times the peak.
 The design is not signed off until one whole run passes at both levels.
 
