@@ -38,30 +38,35 @@ RTL, and the mutation check ran through.
      - ERROR before the draw
      - PASS (see below)
 
-The mutation check at commit 7155be9 passed both bars. Its survivors, each of
-which still needs a sharper test, are:
+The mutation check then passed both bars with six survivors. Three got
+sharper tests: 28 (a BIST mismatch bit) is caught by the ``bist`` run's faulty
+bit in every macro, 110 (the acknowledge term of the APB request take) by the
+``apb`` run clearing ``RESEND_MISS`` while misses stream in, and 21 (a
+forwarding-window bit) by ``backpressure`` with seed 2. In the whole runs of
+both levels the bars read 90% and 80% (slice) and 96.7% and 90% (top). The
+three that remain cannot change any output:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - place
-     - why it survives
-   * - 21
-     - ``tcf_forward``, a forwarding-window bit of slice 3 stuck at 1
-     - no resend at that distance in slice 3 had the bit low
-   * - 28
-     - ``tcf_bank``, a BIST mismatch bit stuck at 0
-     - no run injects a memory fault, so BIST never sees a mismatch
+     - why no test can show it
    * - 31
      - ``tcf_slice``, the S1 load enable stuck at 1
-     - it only loads bubbles' data, which no output uses; no test can show it
+     - at ``LANES`` = 8 it only loads the contents of bubbles, which get no
+       write-back and reach neither T3 nor the counters; it matters for S2b at
+       ``LANES`` below 8, which the sign-off bench cannot select (a mutated
+       copy at ``LANES`` = 4 fails 8 of the 12 runs)
    * - 98
-     - ``tcf_writeback``, a bank write stuck at 1
-     - the stray writes land on words that the runs do not read again
+     - ``tcf_writeback``, a bank write enable stuck at 1
+     - its only effect is a write of the pending word into the address being
+       read; the read still returns the old word, the beat's own write-back
+       rewrites the address five slots later, and admission holds every read
+       of an address with a write-back in flight or pending
    * - 103
-     - ``tcf_bank``, a functional write stuck at 1
+     - ``tcf_bank``, the functional write stuck at 1
      - as 98
-   * - 110
-     - ``tcf_apb``, the acknowledge term of the request take stuck at 1
-     - a repeated register access has no effect that a port shows
+
+Mutated copies of 31, 98 and 103 pass all twelve runs, which fits these
+arguments but is no proof.
