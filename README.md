@@ -55,10 +55,11 @@ reason from a report, a review or a failing test, named in its commit. The
 outlines derived at freeze (doc/plan.rst, Floorplan) are sign-off goals of both
 levels.
 
-Open: the slice's hand-off views are rebuilt by make but not yet committed and
-compared by sign-off; three mutation survivors that cannot change any output
-are explained in runs/mutants_yosys_read.rst; the DRC deck runs on a sample of
-windows only.
+The slice's hand-off views (views/) are committed and held equal to a fresh
+build by sign-off's rebuilt check (`--only rebuilt` at commit 73fa85e; the
+slice's whole run predates that entry). Open: the top's VSS drop share; three
+mutation survivors that cannot change any output (runs/mutants_yosys_read.rst);
+the DRC deck runs on a sample of windows only.
 
 ## Use
 
