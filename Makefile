@@ -14,6 +14,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command
