@@ -8,3 +8,8 @@ $(1)-synth:
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+# the ECO's patched RTL, synthesized as the released top was
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(call stage_run,$(ECO_DIR)/synth/stamp,$(ECO_SOURCE)/stamp tools/synth.tcl flow/cells.tcl constraints/tcf.sdc,$(ECO_DIR)/synth/tcf.v,taskset -c $(SLICE_CPUS) gatesyn tools/synth.tcl tcf $(ECO_DIR)/synth constraints/tcf.sdc $(ECO_FILES) 2>&1 | tee $(ECO_DIR)/synth/log)
