@@ -17,3 +17,64 @@ eco-source:
 	    for patch in $(ECO_PATCHES); do \
 	        patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	    done; })
+
+ECO_FILES = $(call design_files,tcf_$(ECO_NAME))
+
+# the patch: cones of the endpoints that the ECO's netlist changes, against the released top's
+# final netlist, which both simulate from the same random register and port values
+ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
+RELEASE_FINAL := $(TOP_DIR)/final
+
+.PHONY: eco-cones
+eco-cones: eco-synth tcf-final
+	$(call stage_run,$(ECO_DIR)/netlist/patch.stamp,$(ECO_DIR)/synth/stamp $(RELEASE_FINAL)/stamp scripts/eco_cones.py,$(ECO_DIR)/netlist/patch.tcl,\
+	    python3 scripts/eco_cones.py --released $(RELEASE_FINAL)/tcf.v --new $(ECO_DIR)/synth/tcf.v \
+	        $(addprefix --lef ,$(ECO_LEFS) $(VIEW_DIR)/tcf_slice.lef) --liberty "$(ECO_LIBERTY)" \
+	        --hold scan_en=0 --hold test_mode=0 --kept-port 'scan_out*' \
+	        --out $(ECO_DIR)/netlist/patch.tcl --report $(ECO_DIR)/netlist/cones.txt)
+
+# scripted stages on the released database, each saving its own
+ECO_LEAF_ROOM ?= 4
+eco_run = STAGE_DIR=$(ECO_DIR)/$(1) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) RELEASE_DATABASE=$(RELEASE_FINAL)/tcf.odb \
+    PATCH=$(ECO_DIR)/netlist/patch.tcl LEAF_ROOM=$(ECO_LEAF_ROOM) $(call top_layout_run,$(2),$(ECO_DIR)/$(1)/log)
+
+ECO_INPUTS_netlist := $(ECO_DIR)/netlist/patch.stamp $(RELEASE_FINAL)/stamp flow/eco/netlist.tcl flow/scan.tcl
+ECO_INPUTS_place := $(ECO_DIR)/netlist/stamp flow/eco/place.tcl flow/scan.tcl constraints/tcf.sdc
+ECO_INPUTS_route := $(ECO_DIR)/place/stamp flow/eco/route.tcl flow/top/corners.tcl constraints/tcf.sdc tools/top_pnr.mk
+ECO_INPUTS_final := $(ECO_DIR)/route/stamp flow/top/final.tcl flow/top/corners.tcl constraints/tcf.sdc \
+    $(VIEW_DIR)/tcf_slice_tt.lib $(VIEW_DIR)/tcf_slice_ff.lib
+
+# $(call eco_stage,STAGE,PREVIOUS,SCRIPT)
+define eco_stage
+.PHONY: eco-$(1)
+eco-$(1): eco-$(2)
+	$$(call stage_run,$$(ECO_DIR)/$(1)/stamp,$$(ECO_INPUTS_$(1)) $$(TOP_COMMON) $$(VIEW_FILES),$$(ECO_DIR)/$(1)/tcf.odb,$$(call eco_run,$(1),$(3)))
+endef
+
+$(eval $(call eco_stage,netlist,cones,flow/eco/netlist.tcl))
+$(eval $(call eco_stage,place,netlist,flow/eco/place.tcl))
+$(eval $(call eco_stage,route,place,flow/eco/route.tcl))
+$(eval $(call eco_stage,final,route,flow/top/final.tcl))
+
+# GDS of the patched top, the slices' own GDS inside
+.PHONY: eco-gds eco-image
+eco-gds: eco-final tcf_slice-gds
+	$(call stage_run,$(ECO_DIR)/final/gds.stamp,$(ECO_DIR)/final/tcf.def $(SLICE_GDS) $(VIEW_DIR)/tcf_slice.lef flow/top/stream.py,$(ECO_DIR)/final/tcf.gds,\
+	    taskset -c $(TOP_CPUS) klayout -zz -r flow/top/stream.py -rd top_name=tcf -rd slice_name=tcf_slice \
+	        -rd def_file=$(ECO_DIR)/final/tcf.def -rd gds_file=$(ECO_DIR)/final/tcf.gds \
+	        -rd slice_lef=$(VIEW_DIR)/tcf_slice.lef -rd slice_gds=$(SLICE_GDS) 2>&1 | tee $(ECO_DIR)/final/stream.log)
+
+eco-image: eco-final
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final/tcf.def VIEW_DIR=$(VIEW_DIR) IMAGE=$(ECO_DIR)/tcf_final.png \
+	    taskset -c $(TOP_CPUS) openroad -exit -no_init flow/top/image.tcl
+
+# the [frozen] exceptions of the ECO's sign-off configuration, written from the netlist stage's
+# lists and committed beside it
+.PHONY: eco-frozen
+eco-frozen: eco-netlist
+	python3 scripts/eco_frozen.py --removed $(ECO_DIR)/netlist/removed.txt --added $(ECO_DIR)/netlist/added.txt \
+	    --flop-prefix 'u_apb.snapshot_' --flop-prefix 'u_counters.update_number' --generator "make eco-frozen" \
+	    --out signoff/tcf_$(ECO_NAME)_frozen.toml

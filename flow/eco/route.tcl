@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] .. top load.tcl]
+source [file join $top_dir corners.tcl]
+
+load_corners place
+load_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+set added {}
+set file [open [file join $stage_dir .. netlist added.txt]]
+foreach name [split [string trim [read $file]] \n] {
+    set new($name) 1
+}
+close $file
+
+foreach inst [$block getInsts] {
+    if {![info exists new([$inst getName])]} {
+        set released([$inst getName]) 1
+    }
+}
+
+# the nets whose pins the earlier stages changed lose their wires and are routed again
+set touched {}
+foreach stage {netlist place} {
+    set file [open [file join $stage_dir .. $stage touched.txt]]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ni $touched} {
+            lappend touched $net
+        }
+    }
+    close $file
+}
+global_route -start_incremental
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "[llength $touched] nets touched by the patch"
+
+# repair on the whole top, since loaded clock leaves make all their old sinks later. Released
+# cells keep their size and place, so repair may only add cells.
+set kept_dont_touch {}
+foreach inst [$block getInsts] {
+    if {[info exists new([$inst getName])]} continue
+    if {[$inst isDoNotTouch]} {
+        lappend kept_dont_touch $inst
+    } else {
+        $inst setDoNotTouch 1
+    }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && $inst ni $kept_dont_touch} {
+        $inst setDoNotTouch 0
+    }
+}
+
+# new buffers are legalized with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[info exists new([$inst getName])] || [info exists released([$inst getName])] == 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+report_scenes
+report_tns
+
+# rows filled again before the detailed route
+set fillers {}
+foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+set reports [file join $stage_dir reports]
+file mkdir $reports
+detailed_route -output_drc [file join $reports drc.rpt]
+check_antennas
+save_stage
