@@ -5,6 +5,10 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
+# the functional ECO on the released top that make signoff and make handoff build (flow/eco.mk);
+# left empty, they build release 1.0
+ECO ?= count_snapshot
+
 .PHONY: all test help
 all: test
 
@@ -26,6 +30,8 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	signoff run signoff/tcf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf
 	signoff run signoff/tcf_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
+	$(MAKE) eco-source
+	signoff run signoff/tcf_$(ECO_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_$(ECO_NAME)
 
 ci-flow:
 	$(MAKE) tcf_slice-gate
@@ -47,4 +53,4 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) MAKE="$(MAKE)" SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/make_signoff.sh
+	BUILD=$(BUILD) MAKE="$(MAKE)" ECO=$(ECO) SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/make_signoff.sh

@@ -1,8 +1,6 @@
 # functional ECOs on the released top: each one a folder under eco/ with its RTL and bench
 # patches, applied to a copy of the frozen sources and carried into the routed top by
-# flow/eco/*.tcl. ECO names the change that make signoff and the hand-off build; left empty,
-# both build release 1.0.
-ECO ?= count_snapshot
+# flow/eco/*.tcl
 ECO_NAME := count_snapshot
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_SOURCE := $(ECO_DIR)/src
@@ -30,10 +28,10 @@ RELEASE_FINAL := $(TOP_DIR)/final
 
 .PHONY: eco-cones
 eco-cones: eco-synth tcf-final
-	$(call stage_run,$(ECO_DIR)/netlist/patch.stamp,$(ECO_DIR)/synth/stamp $(RELEASE_FINAL)/stamp scripts/eco_cones.py,$(ECO_DIR)/netlist/patch.tcl,\
+	$(call stage_run,$(ECO_DIR)/netlist/patch.stamp,$(ECO_DIR)/synth/stamp $(RELEASE_FINAL)/stamp scripts/eco_cones.py flow/eco.mk,$(ECO_DIR)/netlist/patch.tcl,\
 	    python3 scripts/eco_cones.py --released $(RELEASE_FINAL)/tcf.v --new $(ECO_DIR)/synth/tcf.v \
 	        $(addprefix --lef ,$(ECO_LEFS) $(VIEW_DIR)/tcf_slice.lef) --liberty "$(ECO_LIBERTY)" \
-	        --hold scan_en=0 --hold test_mode=0 --kept-port 'scan_out*' \
+	        --reuse starts --hold scan_en=0 --hold test_mode=0 --kept-port 'scan_out*' \
 	        --out $(ECO_DIR)/netlist/patch.tcl --report $(ECO_DIR)/netlist/cones.txt)
 
 # scripted stages on the released database, each saving its own
@@ -42,7 +40,7 @@ eco_run = STAGE_DIR=$(ECO_DIR)/$(1) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) 
     PATCH=$(ECO_DIR)/netlist/patch.tcl LEAF_ROOM=$(ECO_LEAF_ROOM) $(call top_layout_run,$(2),$(ECO_DIR)/$(1)/log)
 
 ECO_INPUTS_netlist := $(ECO_DIR)/netlist/patch.stamp $(RELEASE_FINAL)/stamp flow/eco/netlist.tcl flow/scan.tcl
-ECO_INPUTS_place := $(ECO_DIR)/netlist/stamp flow/eco/place.tcl flow/scan.tcl constraints/tcf.sdc
+ECO_INPUTS_place := $(ECO_DIR)/netlist/stamp flow/eco/place.tcl flow/scan.tcl constraints/tcf.sdc flow/eco.mk
 ECO_INPUTS_route := $(ECO_DIR)/place/stamp flow/eco/route.tcl flow/top/corners.tcl constraints/tcf.sdc tools/top_pnr.mk
 ECO_INPUTS_final := $(ECO_DIR)/route/stamp flow/top/final.tcl flow/top/corners.tcl constraints/tcf.sdc \
     $(VIEW_DIR)/tcf_slice_tt.lib $(VIEW_DIR)/tcf_slice_ff.lib
@@ -78,3 +76,37 @@ eco-frozen: eco-netlist
 	python3 scripts/eco_frozen.py --removed $(ECO_DIR)/netlist/removed.txt --added $(ECO_DIR)/netlist/added.txt \
 	    --flop-prefix 'u_apb.snapshot_' --flop-prefix 'u_counters.update_number' --generator "make eco-frozen" \
 	    --out signoff/tcf_$(ECO_NAME)_frozen.toml
+
+# the own checks and the hand-off on the ECO's layout: the same targets, run on its final top,
+# its patched RTL and bench and its sign-off report, each result in a folder of its own
+ECO_VARS = CHECK_TOP_FINAL=$(ECO_DIR)/final CHECKS_DIR=$(ECO_DIR)/checks VERIFY_DIR=$(ECO_DIR)/verify \
+    VERIFY_TOP_DEF=$(ECO_DIR)/final/tcf.def TB_DIR=$(ECO_DIR)/tb TB_RTL="$(ECO_FILES)" \
+    TB_FILES="$(ECO_SOURCE)/tb/tcf_model.sv $(ECO_SOURCE)/tb/tcf_tb.sv" \
+    IR_REPORTS="$(BUILD)/signoff/tcf_slice/report.json $(BUILD)/signoff/tcf_$(ECO_NAME)/report.json" \
+    FLAT_TOP_FINAL=$(ECO_DIR)/final FLAT_DIR=$(ECO_DIR)/flat_timing \
+    TOP_FINAL=$(ECO_DIR)/final TOP_VIEW_DIR=$(ECO_DIR)/views TOP_GDS_TARGET=eco-gds \
+    HANDOFF_IR_DIR=$(ECO_DIR)/checks/ir_report HANDOFF_STAMP=$(ECO_DIR)/handoff.stamp \
+    CONSTRAINT_DIR_tcf=$(ECO_DIR)/constraints
+
+ECO_CHECKS := scan-test bench-4state vt-share bist-netlist idle-power ir-total ir-report flat-timing \
+    scan-test-selftest vt-share-selftest bist-netlist-selftest idle-power-selftest ir-total-selftest ir-report-selftest
+
+.PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-signoff
+$(addprefix eco-,$(ECO_CHECKS)): eco-source
+	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_VARS)
+
+# the ECO's whole sign-off, after the slice's, which its levels check reads
+eco-signoff: eco-gds
+	signoff run signoff/tcf_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tcf_$(ECO_NAME)
+
+# hold into and out of the released sinks of every clock leaf that the ECO loads, on the
+# released top and on the ECO's, for the record
+.PHONY: eco-leaf-hold
+eco-leaf-hold: eco-final
+	@mkdir -p $(ECO_DIR)/leaf_hold
+	set -o pipefail; for build in release:$(RELEASE_FINAL) eco:$(ECO_DIR)/final; do \
+	    SLICE_FINAL=$(BUILD)/tcf_slice/final TOP_FINAL=$${build#*:} LEAVES=$(ECO_DIR)/place/clock_leaves.txt THREADS=4 \
+	        $(call top_layout_run,scripts/eco_leaf_hold.tcl,$(ECO_DIR)/leaf_hold/$${build%%:*}.log) > /dev/null || exit 1; \
+	    grep -A100 '^leaf ' $(ECO_DIR)/leaf_hold/$${build%%:*}.log > $(ECO_DIR)/leaf_hold/$${build%%:*}.txt; \
+	done
+	paste $(ECO_DIR)/leaf_hold/release.txt $(ECO_DIR)/leaf_hold/eco.txt | awk '{ printf "%-22s %6s %6s %10s %10s %10s %10s\n", $$1, $$2, $$3, $$4, $$5, $$9, $$10 }'

@@ -1,9 +1,11 @@
 # hand-off folder
 
 HANDOFF_FOLDER := $(BUILD)/handoff
-TOP_VIEW_DIR := $(TOP_DIR)/views
-TOP_FINAL := $(TOP_DIR)/final
-HANDOFF_IR_DIR := $(BUILD)/checks/ir_report
+TOP_VIEW_DIR ?= $(TOP_DIR)/views
+TOP_FINAL ?= $(TOP_DIR)/final
+TOP_GDS_TARGET ?= tcf-gds
+HANDOFF_IR_DIR ?= $(BUILD)/checks/ir_report
+HANDOFF_STAMP ?= $(BUILD)/handoff.stamp
 HANDOFF_MODES := func shift bist
 
 # views of the routed top, with the slices' views in place of their netlists
@@ -29,6 +31,10 @@ $(eval $(call top_view_corner,tt,TT))
 $(eval $(call top_view_corner,ff,FF))
 
 # constraints of each level and mode with the budgets resolved against the routed tree
+CONSTRAINT_FINAL_tcf_slice ?= $(BUILD)/tcf_slice/final
+CONSTRAINT_FINAL_tcf ?= $(TOP_FINAL)
+CONSTRAINT_DIR_tcf_slice ?= $(BUILD)/tcf_slice/constraints
+CONSTRAINT_DIR_tcf ?= $(TOP_DIR)/constraints
 CONSTRAINT_INPUTS_tcf_slice := flow/corners.tcl
 CONSTRAINT_INPUTS_tcf := flow/top/corners.tcl $(VIEW_DIR)/tcf_slice_ss.lib $(VIEW_DIR)/tcf_slice_tt.lib $(VIEW_DIR)/tcf_slice_ff.lib
 
@@ -36,10 +42,10 @@ CONSTRAINT_INPUTS_tcf := flow/top/corners.tcl $(VIEW_DIR)/tcf_slice_ss.lib $(VIE
 define mode_constraints
 .PHONY: $(1)-sdc-$(2)
 $(1)-sdc-$(2): $(1)-final
-	$$(call stage_run,$$(BUILD)/$(1)/constraints/$(2).stamp,$$(BUILD)/$(1)/final/stamp flow/views/constraints.tcl flow/cells.tcl $$(CONSTRAINT_INPUTS_$(1)) constraints/$(1).sdc,$$(BUILD)/$(1)/constraints/$(1)_$(2).sdc,\
-	    LEVEL=$(1) MODE=$(2) VIEW_DIR=$$(VIEW_DIR) NETLIST=$$(BUILD)/$(1)/final/$(1).v SPEF=$$(BUILD)/$(1)/final/$(1).spef \
-	        OUTPUT=$$(BUILD)/$(1)/constraints/$(1)_$(2).sdc \
-	        taskset -c $$(TOP_CPUS) sta -no_init -no_splash -exit flow/views/constraints.tcl 2>&1 | tee $$(BUILD)/$(1)/constraints/$(2).log)
+	$$(call stage_run,$$(CONSTRAINT_DIR_$(1))/$(2).stamp,$$(CONSTRAINT_FINAL_$(1))/stamp flow/views/constraints.tcl flow/cells.tcl $$(CONSTRAINT_INPUTS_$(1)) constraints/$(1).sdc,$$(CONSTRAINT_DIR_$(1))/$(1)_$(2).sdc,\
+	    LEVEL=$(1) MODE=$(2) VIEW_DIR=$$(VIEW_DIR) NETLIST=$$(CONSTRAINT_FINAL_$(1))/$(1).v SPEF=$$(CONSTRAINT_FINAL_$(1))/$(1).spef \
+	        OUTPUT=$$(CONSTRAINT_DIR_$(1))/$(1)_$(2).sdc \
+	        taskset -c $$(TOP_CPUS) sta -no_init -no_splash -exit flow/views/constraints.tcl 2>&1 | tee $$(CONSTRAINT_DIR_$(1))/$(2).log)
 endef
 
 $(foreach level,tcf_slice tcf,$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,$(level),$(mode)))))
@@ -47,20 +53,28 @@ $(foreach level,tcf_slice tcf,$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode
 .PHONY: handoff-sdc
 handoff-sdc: $(foreach level,tcf_slice tcf,$(addprefix $(level)-sdc-,$(HANDOFF_MODES)))
 
-# every file as the SoC takes it, the IR report from its own target
+# every file as the SoC takes it, the IR report from its own target. With an ECO the top's
+# files come from the ECO's layout (flow/eco.mk); ECO= gives release 1.0's.
+ifeq ($(ECO),)
+handoff: handoff-views
+else
+handoff:
+	$(MAKE) handoff-views $(ECO_VARS)
+endif
+
 HANDOFF_SLICE_VIEWS := $(addprefix $(HANDOFF_DIR)/,tcf_slice.lef tcf_slice_ss.lib tcf_slice_tt.lib tcf_slice_ff.lib)
 HANDOFF_TOP_VIEWS := $(addprefix $(TOP_VIEW_DIR)/,tcf.lef tcf_ss.lib tcf_tt.lib tcf_ff.lib)
-HANDOFF_CONSTRAINTS := $(foreach level,tcf_slice tcf,$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/constraints/$(level)_$(mode).sdc))
+HANDOFF_CONSTRAINTS := $(foreach level,tcf_slice tcf,$(foreach mode,$(HANDOFF_MODES),$(CONSTRAINT_DIR_$(level))/$(level)_$(mode).sdc))
 HANDOFF_SOURCES := $(SLICE_GDS) $(TOP_FINAL)/tcf.gds $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CONSTRAINTS) \
     $(SLICE_PLACED)/tcf_slice.v $(TOP_FINAL)/tcf.v $(SLICE_PLACED)/tcf_slice.spef $(TOP_FINAL)/tcf.spef
 
-.PHONY: handoff
-handoff: ir-report tcf_slice-gds tcf-gds tcf_slice-handoff tcf-views handoff-sdc
+.PHONY: handoff handoff-views
+handoff-views: ir-report tcf_slice-gds $(TOP_GDS_TARGET) tcf_slice-handoff tcf-views handoff-sdc
 	@if [ ! -d $(HANDOFF_IR_DIR) ]; then \
 	    echo "handoff: $(HANDOFF_IR_DIR) is missing, and the folder needs the IR report; make ir-report writes it" >&2; \
 	    exit 1; \
 	fi
-	$(call stage_run,$(BUILD)/handoff.stamp,$(HANDOFF_SOURCES) $(shell find $(HANDOFF_IR_DIR) -type f 2>/dev/null | sort),$(HANDOFF_FOLDER)/tcf.gds,\
+	$(call stage_run,$(HANDOFF_STAMP),$(HANDOFF_SOURCES) $(shell find $(HANDOFF_IR_DIR) -type f 2>/dev/null | sort),$(HANDOFF_FOLDER)/tcf.gds,\
 	    { mkdir -p $(HANDOFF_FOLDER) && cp $(SLICE_GDS) $(TOP_FINAL)/tcf.gds $(SLICE_PLACED)/tcf_slice.v $(TOP_FINAL)/tcf.v $(HANDOFF_FOLDER)/ && \
 	    cp $(HANDOFF_SLICE_VIEWS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_FOLDER)/ && \
 	    for view in $(notdir $(HANDOFF_TOP_VIEWS)); do \

@@ -96,14 +96,15 @@ tcf-signoff-layout: tcf-gds
 	taskset -c $(TOP_CPUS) signoff run signoff/tcf.toml --only layout -j $(TOP_THREADS) --out $(BUILD)/signoff/top_layout
 
 # timing of both levels at once, from each level's final netlist and parasitics
-FLAT_DIR := $(TOP_DIR)/flat_timing
+FLAT_DIR ?= $(TOP_DIR)/flat_timing
+FLAT_TOP_FINAL ?= $(TOP_DIR)/final
 FLAT_SKEW_LIMIT ?= 100
 FLAT_SLACK_LIMIT ?= 0
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	set -o pipefail; SLICE_FINAL=$(BUILD)/tcf_slice/final TOP_FINAL=$(TOP_DIR)/final \
+	set -o pipefail; SLICE_FINAL=$(BUILD)/tcf_slice/final TOP_FINAL=$(FLAT_TOP_FINAL) \
 	    REPORT_DIR=$(FLAT_DIR) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) SLACK_LIMIT=$(FLAT_SLACK_LIMIT) THREADS=$(TOP_THREADS) \
 	    $(call top_layout_run,scripts/flat_timing.tcl,$(FLAT_DIR)/log)
 

@@ -263,6 +263,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the comparison")
     parser.add_argument("--kept-port", action="append", default=[], help="output ports that the layout rewires")
+    parser.add_argument("--reuse", choices=["logic", "starts"], default="logic",
+                        help="stop the cones at any released net of the same values, or only at the cones' starts")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -334,7 +336,7 @@ def main():
             spec[net] = f"db {tcl_word(released_net)}"
             continue
         value = new_sim.of(net)
-        match = reusable.get(digest(value)) if dense(value) else None
+        match = reusable.get(digest(value)) if dense(value) and args.reuse == "logic" else None
         if match is not None:
             spec[net] = f"db {tcl_word(match)}"
             continue

@@ -13,7 +13,22 @@ finish() {
     echo "make signoff: $1 after $(( ($(date +%s) - started) / 60 )) min" | tee -a "$LOG_DIR/summary.txt"
 }
 
-# $1 step name, $2 pattern of the line that carries its figure, then the command
+# figures that a step prints as a table, read off its log
+figure_vt_share() {
+    awk '/^total/ { total = $NF } /^tcf / { top = $NF } END { if (total != "") print "SLVT " total " of all cells, top " top }' "$1"
+}
+
+figure_flat_timing() {
+    awk '/^[a-z]+_(slow|fast) / && NF == 5 {
+            if (setup == "" || $2 < setup) setup = $2
+            if (hold == "" || $3 < hold) hold = $3
+            if (skew == "" || $4 > skew) skew = $4
+        }
+        END { if (setup != "") printf "worst setup %+.2f ps, hold %+.2f ps, skew %.1f ps\n", setup, hold, skew }' "$1"
+}
+
+# $1 step name, $2 pattern of the line that carries its figure (or figure_NAME, a function that
+# reads it off the log), then the command
 step() {
     local name=$1 pattern=$2
     shift 2
@@ -21,7 +36,12 @@ step() {
     local begin=$(date +%s)
     "$@" > "$log" 2>&1
     local status=$?
-    local figure=$(grep -E -e "$pattern" "$log" | tail -n 1)
+    local figure
+    if [[ $pattern == figure_* ]]; then
+        figure=$($pattern "$log")
+    else
+        figure=$(grep -E -e "$pattern" "$log" | tail -n 1)
+    fi
     local minutes=$(( ($(date +%s) - begin) / 60 ))
     if [ $status -ne 0 ] || [ -z "$figure" ]; then
         summary+=("$name: FAIL (exit $status, ${minutes} min) ${figure:-$(tail -n 1 "$log")} [$log]")
@@ -53,13 +73,22 @@ signoff_level() {
 step layout 'wrote .*/tcf\.gds|tcf/final/gds\.stamp: inputs unchanged' $MAKE tcf_slice-gds tcf_slice-handoff tcf-gds
 step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
 step signoff_tcf '^PASS:' signoff_level tcf
-step scan-test 'as traced$' $MAKE scan-test
-step bench-4state '^BENCH PASS$' $MAKE bench-4state
-step vt-share 'SLVT' $MAKE vt-share
-step bist-netlist '^FIGURE bist_macros' $MAKE bist-netlist
-step idle-power '%' $MAKE idle-power
-step ir-total '%' $MAKE ir-total
-step ir-report '^ir-report: pass' $MAKE ir-report
-step flat-timing 'skew' $MAKE flat-timing
+
+# the ECO on the released top, whose layout the own checks and the hand-off then take
+checks=
+if [ -n "$ECO" ]; then
+    step eco_layout 'wrote .*/tcf\.gds|gds\.stamp: inputs unchanged' $MAKE eco-gds
+    step "signoff_tcf_$ECO" '^PASS:' signoff_level "tcf_$ECO"
+    checks=eco-
+fi
+
+step scan-test 'as traced$' $MAKE ${checks}scan-test
+step bench-4state '^BENCH PASS$' $MAKE ${checks}bench-4state
+step vt-share figure_vt_share $MAKE ${checks}vt-share
+step bist-netlist '^FIGURE bist_macros' $MAKE ${checks}bist-netlist
+step idle-power '%' $MAKE ${checks}idle-power
+step ir-total '%' $MAKE ${checks}ir-total
+step ir-report '^ir-report: pass' $MAKE ${checks}ir-report
+step flat-timing figure_flat_timing $MAKE ${checks}flat-timing
 step handoff 'files in' bash -c "$MAKE handoff && echo \"\$(ls $BUILD/handoff | wc -l) files in $BUILD/handoff\""
 finish PASS

@@ -47,11 +47,10 @@ puts "[llength $touched] nets touched by the patch"
 
 # repair on the whole top, since loaded clock leaves make all their old sinks later. Released
 # cells keep their size and place, so repair may only add cells.
-set kept_dont_touch {}
 foreach inst [$block getInsts] {
     if {[info exists new([$inst getName])]} continue
     if {[$inst isDoNotTouch]} {
-        lappend kept_dont_touch $inst
+        set kept_dont_touch([$inst getName]) 1
     } else {
         $inst setDoNotTouch 1
     }
@@ -63,7 +62,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && $inst ni $kept_dont_touch} {
+    if {[$inst isDoNotTouch] && ![info exists kept_dont_touch([$inst getName])]} {
         $inst setDoNotTouch 0
     }
 }
