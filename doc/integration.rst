@@ -2,7 +2,9 @@ Integration notes
 =================
 
 The filter is delivered as one hard macro ``tcf`` that contains eight copies of
-the hardened slice ``tcf_slice``. It sits between the depth engine, which abuts
+the hardened slice ``tcf_slice``. This page describes release 1.1, which is
+release 1.0 with the count snapshot made as a functional ECO on the routed top
+(`Changes since release 1.0`_). It sits between the depth engine, which abuts
 its north edge, and the packer, one channel south of it. The ports,
 registers and reset behaviour are given in the interface specification
 (doc/interface.rst); this page covers what the SoC must provide.
@@ -77,8 +79,14 @@ Software sequences
    * - change the match window
      - write ``WINDOW`` between frames
    * - read a frame's class counts
-     - wait for ``FRAME_STATUS`` to show the frame, then read ``COUNT_NEW``,
-       ``COUNT_TRANSIENT`` and ``COUNT_STABLE``
+     - read ``FRAME_STATUS`` until it shows the frame, then read
+       ``COUNT_NEW``, ``COUNT_TRANSIENT`` and ``COUNT_STABLE``; accept them
+       when each one's [19:16] equals that ``FRAME_STATUS`` read's [19:16],
+       else start again with ``FRAME_STATUS`` (interface, Class counts)
+   * - tell release 1.1 from 1.0
+     - ``ID`` reads 0x5443_4602 on 1.1 and 0x5443_4601 on 1.0; a 1.0 driver
+       that reads the counts before ``FRAME_STATUS`` gets the previous
+       snapshot on 1.1
    * - memory BIST
      - set ``CTRL.hold``, write ``CTRL.bist_start``, poll ``STATUS`` until
        ``bist_done``, read ``STATUS.bist_pass`` and ``BIST_FAIL``, clear
@@ -108,10 +116,13 @@ them. M8 and M9 carry power only.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into build/handoff/, each
-from the routed database of its level's final stage. The folder also takes the
-IR drop report from build/checks/ir_report/, which the target ``ir-report``
-writes, and the target stops with a message when that folder is missing. Each
+``make handoff`` writes the views of both levels into build/handoff/: the
+slice's from its final stage, the top's from the final stage of the ECO
+(build/eco/count_snapshot/final), the slices' GDS merged into it. The folder
+also takes the IR drop report of the ECO's layout, which ``ir-report`` writes
+on it, and the target stops with a message when that report is missing.
+``make handoff ECO=`` writes release 1.0's views instead, from the top's own
+final stage and build/checks/ir_report/. Each
 step runs again only when the content of its inputs changes. The names of the
 level (``tcf_slice`` or ``tcf``), corner (``ss``, ``tt``, ``ff``) and mode
 (``func``, ``shift``, ``bist``) are part of each file name.
@@ -130,8 +141,8 @@ level (``tcf_slice`` or ``tcf``), corner (``ss``, ``tt``, ``ff``) and mode
      - nothing
    * - tcf.gds
      - layout of the macro, eight slices included
-     - ``tcf-gds`` streams the final DEF of the top and merges the slice's
-       GDS into it
+     - ``eco-gds`` streams the ECO's final DEF and merges the slice's GDS into
+       it (``tcf-gds`` for release 1.0)
      - nothing
    * - tcf_slice.lef
      - abstract of the slice, as the top places it
@@ -192,7 +203,7 @@ level (``tcf_slice`` or ``tcf``), corner (``ss``, ``tt``, ``ff``) and mode
        and its file is the same.
    * - ir_report/
      - IR drop of the macro
-     - copied from build/checks/ir_report/, which ``ir-report`` writes
+     - copied from the report that ``ir-report`` writes on the ECO's layout
      - as the report states
 
 The timing views of both levels are written in func, with the test
@@ -207,3 +218,16 @@ trees behind it.
 The slice's LEF and Liberty views, without their generator line, are also
 committed in views/ and held equal to a fresh build by sign-off's rebuilt
 check. The top is built with those views.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes the top alone, by the ECO ``count_snapshot``. A read of
+``FRAME_STATUS`` takes a snapshot of the three class counts, which the count
+registers then return, and ``FRAME_STATUS`` and the count registers carry an
+update number, so that software can read one update's counts in four
+accesses. ``ID`` reads 0x5443_4602. Ports, pins, budgets and modes are
+unchanged, the hand-off holds the same files, and the slice and its views are
+those of release 1.0. The ECO adds 53 flip-flops to one of the top's ``clk``
+scan chains (``scan_in[32]`` to ``scan_in[38]``), which is 53 flip-flops
+longer than in release 1.0.

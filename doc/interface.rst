@@ -139,8 +139,8 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
    * - 0x000
      - ``ID``
      - RO
-     - 0x5443_4601
-     - identification
+     - 0x5443_4602
+     - identification (0x5443_4601 in release 1.0)
    * - 0x004
      - ``CTRL``
      - RW
@@ -169,22 +169,27 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
      - ``FRAME_STATUS``
      - RO
      - 0
-     - [3:0] frame of the latched counts; [4] latched counts valid
+     - [3:0] frame of the latched counts; [4] latched counts valid;
+       [19:16] update number of the latched counts. A read takes the
+       count snapshot.
    * - 0x018
      - ``COUNT_NEW``
      - RO
      - 0
-     - [14:0] echoes classed new in the latched frame
+     - [14:0] echoes classed new, from the snapshot; [19:16] update number
+       of the snapshot
    * - 0x01C
      - ``COUNT_TRANSIENT``
      - RO
      - 0
-     - [14:0] echoes classed transient in the latched frame
+     - [14:0] echoes classed transient, from the snapshot; [19:16] update
+       number of the snapshot
    * - 0x020
      - ``COUNT_STABLE``
      - RO
      - 0
-     - [14:0] echoes classed stable in the latched frame
+     - [14:0] echoes classed stable, from the snapshot; [19:16] update number
+       of the snapshot
    * - 0x024
      - ``BIST_FAIL``
      - RO
@@ -194,6 +199,54 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
 A write to a read-only register other than ``RESEND_MISS`` is ignored and ends
 without an error. An access to any other address, or with ``apb_paddr[1:0]``
 not zero, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
+
+Class counts
+------------
+
+The class counters latch a frame's counts when its last beat leaves T2, and a
+resend that arrives later within eight accepted beats of its original corrects
+them (plan, Class counters). Each latch and each such correction steps the
+update number in ``FRAME_STATUS[19:16]``, also when the resend's classes equal
+its original's and no count changes. The number is 0 after a core reset, goes
+from 15 to 1 and never returns to 0 until the next core reset, so 0 always
+comes with ``FRAME_STATUS[4]`` low.
+
+A read of ``FRAME_STATUS`` that the ``clk`` side serves without an error copies
+the three latched counts and the update number into a snapshot, at the same
+``clk`` edge at which it reads ``FRAME_STATUS`` itself. The three count
+registers return the snapshot, so a set of reads belongs to one update:
+
+1. Read ``FRAME_STATUS``.
+2. Read the count registers, in any order.
+3. Accept the set when every count register's [19:16] equals the
+   ``FRAME_STATUS[19:16]`` of step 1; otherwise start again at step 1.
+
+A mismatch means that another read of ``FRAME_STATUS`` came between the steps
+and an update came before it, or that a core reset came between them. The
+number has 15 values in its cycle, so software must finish the three steps
+within 15 updates; at the peak rate a frame brings at most nine updates (a
+latch and eight corrections), so one frame period is always enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what the count registers return
+   * - no ``FRAME_STATUS`` read since the core reset
+     - 0, with update number 0
+   * - after a core reset
+     - 0, with update number 0; ``FRAME_STATUS`` reads 0 too
+   * - after an APB reset alone
+     - the snapshot as before the reset. A ``FRAME_STATUS`` read that the
+       ``clk`` side had served when ``apb_rst_n`` arrived has taken its
+       snapshot, although the master sees no end of that access
+   * - the release 1.0 read order (counts, then ``FRAME_STATUS``)
+     - the snapshot of the previous ``FRAME_STATUS`` read, whose number
+       differs from the ``FRAME_STATUS`` read after it whenever an update came
+       between the two ``FRAME_STATUS`` reads
+   * - a read at 0x015, or a write to ``FRAME_STATUS``
+     - unchanged: neither takes a snapshot (the read ends with
+       ``apb_pslverr``, the write is ignored)
 
 APB accesses
 ------------
@@ -233,10 +286,18 @@ Requests that meet
    * - an APB write to ``WINDOW`` while beats are in flight
      - beats that enter the slices after the new value has reached them use
        it; which beats those are is not specified
-   * - a read of the count registers and the latching of a frame, or a resend
-       that corrects the latched counts
-     - each register is read whole; registers read in separate accesses may
-       belong to different updates
+   * - a read of ``FRAME_STATUS`` and the latching of a frame, or a resend that
+       corrects the latched counts, at the same ``clk`` edge
+     - the read returns the frame, valid bit and update number from before
+       that edge, and the snapshot takes the counts from before it, so the
+       set is consistent; the next read of ``FRAME_STATUS`` sees the update
+   * - a read of a count register and a latch or a correction
+     - the snapshot is read; the update shows at the next ``FRAME_STATUS``
+       read
+   * - two readers' ``FRAME_STATUS`` reads and count reads interleaved
+     - each ``FRAME_STATUS`` read replaces the snapshot; a reader whose count
+       reads follow another reader's ``FRAME_STATUS`` read sees that read's
+       update number
    * - a write to ``RESEND_MISS`` and a resend miss at the same edge
      - the counter is cleared; that miss is not counted
    * - a write of 1 to ``CTRL.bist_start`` while BIST runs
@@ -353,3 +414,13 @@ output is registered at the slice edge.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - the slice's scan chains
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 adds the count snapshot and the update number (`Class counts`_):
+the count registers return the snapshot that the last ``FRAME_STATUS`` read
+took, ``FRAME_STATUS[19:16]`` and the count registers' [19:16] carry the update
+number, and ``ID`` reads 0x5443_4602. A driver written for 1.0 that reads the
+counts before ``FRAME_STATUS`` gets the previous snapshot on 1.1, and must read
+``FRAME_STATUS`` first. Ports, streams and the other registers are unchanged.

@@ -395,10 +395,8 @@ stable). A beat is counted when it leaves T2.
 - An original beat with ``sof`` starts the running counts of its frame at zero
   before it is counted.
 - An original beat of the running frame is counted there. The last beat of
-  the frame (column 127, row 7) latches the running counts, with the frame
-  number, into the registers ``COUNT_NEW``, ``COUNT_TRANSIENT``,
-  ``COUNT_STABLE`` and ``FRAME_STATUS``; the running counts then stop until the
-  next ``sof``.
+  the frame (column 127, row 7) latches the running counts with the frame
+  number; the running counts then stop until the next ``sof``.
 - A resend that hit the window takes back its original's counts and adds its
   own, in the running counts if its frame is the running frame, or in the
   latched counts if its frame is the latched one.
@@ -408,6 +406,13 @@ stable). A beat is counted when it leaves T2.
 The counters therefore keep the class counts of the last eight output beats,
 aligned with the sequencer's window. A frame's counts can be read as soon as its
 last beat has left T2, and a later resend of that frame corrects them.
+
+Each latch and each correction of the latched counts steps a 4-bit update
+number, which counts 1 to 15 and then 1 again, and is 0 only from a core reset
+to the first latch. The APB block keeps a snapshot of the three latched counts
+and the update number, taken by every read of ``FRAME_STATUS`` that ends
+without an error, and the count registers return it (release 1.1; interface,
+Class counts).
 
 Memory BIST
 -----------

@@ -87,7 +87,7 @@ file named.
      - +9.6
      - 0
      - 0 (router), drc PASS
-     - 1,719 cells (55.9%)
+     - 1,719 (standard cells, 55.9% utilization)
      - signoff_tcf_slice.txt
    * - top whole sign-off, first
      - 8a65545
@@ -158,7 +158,7 @@ file named.
      - +9.6
      - 0
      - 0 (router), drc PASS
-     - 1,719 cells (55.9%)
+     - 1,719 (standard cells, 55.9% utilization)
      - make_signoff.rst
    * - make signoff, clean checkout: top whole sign-off
      - 108b3e0
@@ -178,7 +178,7 @@ file named.
      - +9.6
      - 0
      - 0 (router), drc PASS
-     - 1,719 cells (55.9%)
+     - 1,719 (standard cells, 55.9% utilization)
      - release.rst
    * - release run, top
      - 4431344
