@@ -56,17 +56,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resend,resend_held",
+      "+test=resend,resend_held,snapshot_full",
       "+test=backpressure",
       "+test=backpressure +seed=2",
-      "+test=frames",
-      "+test=counters",
+      "+test=frames,snapshot_resend",
+      "+test=counters,snapshot_latch",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,snapshot_resets",
       "+test=reset_random,reset_both,reset_min,reset_cycles +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=apb",
+      "+test=apb,snapshot_readers",
       "+test=bist,bist_columns +watchdog_ns=800000",
-      "+test=idle"
+      "+test=idle,update_wrap"
     ]
   },
   "spec": "doc/plan.rst",
