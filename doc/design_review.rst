@@ -147,3 +147,74 @@ come from a second reading of the plan. Bench runs are named by their
      - Counts are latched when the frame's last beat leaves T2; a later
        resend of that frame corrects the latched counts.
      - ``counters`` (read after the last beat with no later beats)
+
+Count snapshot (release 1.1)
+----------------------------
+
+The change of release 1.1 was reviewed in the same way, against the released
+specification, RTL and layout, before it was made. Its runs are those of the
+ECO's bench (interface, Class counts) and of its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The clock leaf nearest the counter and APB registers belongs to the
+       sequencer's gated subtree, so snapshot flip-flops placed on it keep the
+       previous frame's counts once the pipeline has drained and ``adv`` is
+       low. The nearest scan flip-flop is on ``apb_clk`` in chain 39.
+     - serious
+     - The new flip-flops take only leaves that reach ``clk`` through
+       buffers and inverters with no clock gate, and join a chain whose flop
+       is clocked from ``clk``.
+     - the ECO's equiv, rtl and crossings checks; its gatesim on the final
+       netlist; ``scan-test`` through every chain on the ECO's layout
+   * - 18
+     - Loading a released leaf makes all its old sinks later, about 8 ps at FF
+       for 45 pins on one BUFx10, against the 10 ps hold margin of paths
+       whose nets the ECO does not touch.
+     - serious
+     - At most four new flip-flops on each of 14 ungated leaves, and timing
+       repair of the whole top after the patch, not only of the touched nets.
+     - the ECO's whole sign-off (slack); ``flat-timing`` on the ECO's
+       layout; ``make eco-leaf-hold``, hold by leaf against release 1.0
+   * - 19
+     - A second reader's ``FRAME_STATUS`` read between a driver's reads
+       replaces the snapshot, and a core reset between them gives counts of 0,
+       in both cases without a sign to the driver.
+     - serious
+     - An update number, stepped at every latch and correction, is returned
+       by ``FRAME_STATUS`` and, from the snapshot, by every count register. It
+       is 0 only from a core reset to the first latch, so a reset between the
+       reads never gives matching numbers.
+     - ``snapshot_readers`` (second reader); ``snapshot_resets`` (core reset
+       between the reads); ``update_wrap`` (15 to 1)
+   * - 20
+     - A driver written for 1.0 reads the counts before ``FRAME_STATUS`` and,
+       on 1.1, gets the previous read's snapshot with nothing to tell it that
+       it runs on another release.
+     - moderate
+     - ``ID`` becomes 0x5443_4602, and the interface gives the read order and
+       the outcome of the 1.0 order.
+     - ``snapshot_resets`` (``ID``); ``snapshot_readers`` (counts first)
+   * - 21
+     - A latch before the ``FRAME_STATUS`` read or after the last count read
+       gives the same values on 1.0 and 1.1, so such runs cannot fail on 1.0;
+       and a read at 0x015 could take a snapshot if the copy decoded the word
+       address alone.
+     - moderate
+     - Those two positions stay as controls. The snapshot is taken only by a
+       read that the ``clk`` side serves as mapped, which a misaligned
+       address is not. Runs for a read at 0x015, a write to ``FRAME_STATUS``,
+       ``rst_n`` alone between the reads and ``apb_rst_n`` alone after the
+       ``clk`` side served a ``FRAME_STATUS`` read.
+     - ``snapshot_latch`` and ``snapshot_resend`` (every position);
+       ``snapshot_readers``; ``snapshot_resets``; every new check but the
+       controls fails on the release 1.0 RTL (the ECO's run record)
+

@@ -110,3 +110,10 @@ eco-leaf-hold: eco-final
 	    grep -A100 '^leaf ' $(ECO_DIR)/leaf_hold/$${build%%:*}.log > $(ECO_DIR)/leaf_hold/$${build%%:*}.txt; \
 	done
 	paste $(ECO_DIR)/leaf_hold/release.txt $(ECO_DIR)/leaf_hold/eco.txt | awk '{ printf "%-22s %6s %6s %10s %10s %10s %10s\n", $$1, $$2, $$3, $$4, $$5, $$9, $$10 }'
+
+# the cells that the ECO added (red) and removed (blue) over the spine's APB and counter rows
+ECO_MAP_WINDOW ?= 140 320 180 400
+.PHONY: eco-map
+eco-map: eco-final
+	python3 scripts/eco_map.py --released $(RELEASE_FINAL)/tcf.def --patched $(ECO_DIR)/final/tcf.def \
+	    $(addprefix --lef ,$(ECO_LEFS)) --window $(ECO_MAP_WINDOW) --pixels-per-um 6 --out $(ECO_DIR)/eco_map.png
