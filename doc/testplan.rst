@@ -1,7 +1,9 @@
 Temporal consistency filter: test plan
 ======================================
 
-The testbench ``tcf_tb`` holds one ``tcf`` as ``dut`` and reaches it through
+This plan describes the bench of release 1.1, which is the bench of release 1.0
+with the ECO's bench patch applied (`Count snapshot`_). The testbench
+``tcf_tb`` holds one ``tcf`` as ``dut`` and reaches it through
 its ports only. It drives ``clk`` at 943 ps and ``apb_clk`` at 10 ns, its first
 rising edge at 3.3 ns, so that the phase between the two clocks drifts through
 every value in the course of a run. A stimulus source sends frames of a scene
@@ -23,7 +25,8 @@ tests may be chained in one run, separated by commas. They then run in that
 order in one simulation, with the settings returned to their defaults between
 them, and ``reset_random`` must come first. Every failed check prints a line
 that begins with ``BENCH FAIL``, with the time and the ``clk`` cycle. The run
-stops after 20 failures or at the watchdog (400 us, or ``+watchdog_ns=T``), and
+stops after 20 failures (``+fail_limit=N`` sets another number) or at the
+watchdog (400 us, or ``+watchdog_ns=T``), and
 its last line is either ``BENCH PASS`` or ``BENCH FAIL: N errors``.
 
 Checks in every run
@@ -62,8 +65,9 @@ Checks in every run
        does not
    * - stream registers
      - after every completed frame (in the runs that ask for it) and on
-       request, each register equals the model's value at some point of the
-       access
+       request, ``FRAME_STATUS`` with its update number and ``RESEND_MISS``
+       equal the model's value at some point of the access, and each count
+       register equals the snapshot that the last ``FRAME_STATUS`` read took
 
 Runs
 ----
@@ -158,6 +162,114 @@ Runs
        resends
      - ports, registers and the model's outputs after a reset from a random
        state
+
+Count snapshot
+--------------
+
+From release 1.1 the count registers show a snapshot that a ``FRAME_STATUS``
+read takes, and ``FRAME_STATUS`` and every count register carry the update
+number of the latched counts in bits 19 to 16 (interface, Class counts). The
+model steps its update number at every latch and at every correction of the
+latched counts. The APB master follows the snapshot. After a ``FRAME_STATUS``
+read that ends without an error it holds the model states of the access that
+show the value read, a read cut by the APB reset adds every state of its
+access, and a core reset leaves the reset state. Every count read of every run
+is judged against these states, first without the update number and then
+whole, so that a wrong number is reported by itself.
+
+The snapshot runs begin with a core reset and four frames whose last beat has
+one echo in each slice: a fixed range in slices 0, 3 and 6 (stable), a range
+that differs in five frames in a row in slices 1, 4 and 7 (new), and one of two
+ranges in turn in slices 2 and 5 (transient). A resend of that beat with no
+valid echo, or with its own lanes again, then corrects all three counts. Each
+update is sent by itself, and the next read waits until its beat has left the
+filter and 8 more cycles have passed. The model must show other counts and
+another number after each update, so that every read shows which state it
+took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks beyond those of every run
+     - fails on release 1.0
+   * - ``snapshot_latch``
+     - a frame's last beat held back and sent before the ``FRAME_STATUS``
+       read, between two of the four reads or after the last, one frame for
+       each place; ``FRAME_STATUS`` read again at the end
+     - the counts show the state that ``FRAME_STATUS`` saw, and the last
+       ``FRAME_STATUS`` read shows the latch
+     - every read on its update number, and the counts read after the latch
+       in the three middle places on their value. The places before
+       ``FRAME_STATUS`` and after ``COUNT_STABLE`` read the same counts on
+       both releases and are controls.
+   * - ``snapshot_resend``
+     - as ``snapshot_latch`` with a resend of the latched frame's last beat,
+       then 16 resends queued one ``clk`` period later at each step from the
+       setup phase of a ``FRAME_STATUS`` read
+     - as ``snapshot_latch``; across the read the counts show the state that
+       the read shows, and the steps reach both sides of the edge that serves
+       it
+     - as ``snapshot_latch``; in the steps across the read only the update
+       numbers and the check of both sides, because without a number every
+       state of the access matches
+   * - ``snapshot_readers``
+     - a second ``FRAME_STATUS`` read between a driver's ``FRAME_STATUS`` and
+       count reads, with an update before and after it; a read at 0x015 and a
+       write to ``FRAME_STATUS`` between the reads, each after an update; the
+       counts read before ``FRAME_STATUS``, once after an update and once
+       without
+     - the driver's counts show the second reader's snapshot, and their
+       number differs from the driver's; neither the misaligned read, which
+       ends with ``apb_pslverr``, nor the write takes a snapshot; counts read
+       first show the set of the ``FRAME_STATUS`` read before them, whose
+       number differs from the next ``FRAME_STATUS`` read when an update came
+       between
+     - every count read after an update, every update number, and both
+       comparisons that expect different numbers. The error of the misaligned
+       read, the write without error and the comparison without an update
+       behave as in release 1.0.
+   * - ``snapshot_resets``
+     - ``ID``; counts read after four frames with no ``FRAME_STATUS`` read
+       since the core reset; ``rst_n`` alone between ``FRAME_STATUS`` and the
+       counts, with four frames after it; ``apb_rst_n`` alone 5 ns and eight
+       ``clk`` periods into the access phase of a ``FRAME_STATUS`` read, with
+       an update before and after the read
+     - ``ID`` reads 0x5443_4602; the counts read 0 with number 0 when no
+       ``FRAME_STATUS`` read came since the core reset, and after the core
+       reset their number differs from the ``FRAME_STATUS`` read before it;
+       after the APB reset the counts show the cut read's state, not the read
+       before it nor the update after it, and the master sees no end of the
+       cut read
+     - ``ID``, every count read, every update number and the comparisons of
+       numbers. The cut read behaves as in release 1.0.
+   * - ``update_wrap``
+     - a core reset, four frames and 14 corrections of the last beat, every
+       third with the classes of the resend before it; in the next frame a
+       correction of the latched frame, a resend of the frame being counted, a
+       resend that misses, and the latch
+     - the number is 0 after the core reset, steps at every latch and every
+       correction, goes from 15 to 1, and steps at a correction that keeps
+       the counts; the resend of the counted frame and the miss leave it
+     - every update number and the step from 15 to 1. The counts read the
+       same on both releases, because no update comes between
+       ``FRAME_STATUS`` and the counts.
+   * - ``snapshot_full``
+     - a core reset and six frames with every echo valid at fixed ranges, one
+       echo left out in frames 1 and 5 and the ranges moved in frame 5; the
+       counts of each frame read after the next frame has latched
+     - counts of 16,384 and 16,383 in each class, so that every bit of each
+       snapshot is set in some read
+     - every count read and every update number
+
+In the sign-off these runs are chained behind ``resend,resend_held``
+(``snapshot_full``), ``frames`` (``snapshot_resend``), ``counters``
+(``snapshot_latch``), ``reset_apb`` (``snapshot_resets``), ``apb``
+(``snapshot_readers``) and ``idle`` (``update_wrap``), so the bench keeps
+twelve runs. Each new test starts with a stream-register check, because the
+check left running at the end of ``idle`` was otherwise cut off by the next
+test's core reset.
 
 Running the bench
 -----------------
@@ -324,11 +436,54 @@ taken out of the reset, for example, was found in 9 of 30 draws of
 ``flt_data`` is undefined from a core reset until the first beat moves and is
 not checked there.
 
+The bench cannot see the edge at which the ``clk`` side serves a read.
+``snapshot_resend`` moves a resend across it in steps of one ``clk`` period
+(10 steps land before it and 6 after), and ``snapshot_resets`` takes from the
+handshake's timing that the read cut by the APB reset had been served; the
+counts read after it show that read's state, which confirms it. The update
+number repeats every 15 updates, so a set read over more than 15 updates can
+match by chance; no run reads so slowly.
+
 Checks seen to fail
 -------------------
 
-Each reset check was run once on a variant of one RTL file or of the bench,
-built outside the tree, and failed there.
+The bench of release 1.1 was built against the release 1.0 RTL, and each
+snapshot run was run alone with ``+fail_limit=500``. Every check that the
+table of `Count snapshot`_ marks as failing on release 1.0 failed there, and
+the controls passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failed checks on release 1.0
+     - for example
+   * - ``snapshot_latch``
+     - 25
+     - ``latch between FRAME_STATUS and COUNT_NEW: register 0x018 read 0x515,
+       expected 0x504e6``
+   * - ``snapshot_resend``
+     - 90
+     - the update numbers of the steps across the read, and the check of both
+       sides
+   * - ``snapshot_readers``
+     - 20
+     - ``misaligned read: register 0x018 read 0x533, expected 0x60536``
+   * - ``snapshot_resets``
+     - 19
+     - ``register 0x000 read 0x54434601, expected 0x54434602``; ``no
+       FRAME_STATUS read since the core reset: register 0x018 read 0x536,
+       expected 0x0``
+   * - ``update_wrap``
+     - 68
+     - ``the update number did not go from 15 to 1``
+   * - ``snapshot_full``
+     - 24
+     - the counts read after the next frame's latch
+
+The reset checks of release 1.0 below were each run once on a variant of one
+RTL file or of the bench, built outside the tree, and failed there.
+
 
 .. list-table::
    :header-rows: 1
