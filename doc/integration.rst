@@ -228,6 +228,7 @@ registers then return, and ``FRAME_STATUS`` and the count registers carry an
 update number, so that software can read one update's counts in four
 accesses. ``ID`` reads 0x5443_4602. Ports, pins, budgets and modes are
 unchanged, the hand-off holds the same files, and the slice and its views are
-those of release 1.0. The ECO adds 53 flip-flops to one of the top's ``clk``
-scan chains (``scan_in[32]`` to ``scan_in[38]``), which is 53 flip-flops
-longer than in release 1.0.
+those of release 1.0. The ECO adds 53 flip-flops to the chain on
+``scan_in[32]``, which now holds 679 flip-flops (626 in release 1.0) and,
+because every scan flip-flop passes its bit on inverted, now gives its input's
+pattern inverted at ``scan_out[32]``.

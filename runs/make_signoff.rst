@@ -106,3 +106,41 @@ checks passed, the record check
 among them (19 and 20 figures within 2%). build/handoff then held 21 files:
 the GDS, LEF, SS/TT/FF Liberty, final netlist, SPEF and func/shift/bist SDC
 of both levels, and the drop report at the stated load.
+
+Release 1.1
+-----------
+
+With the ECO, ``make signoff`` builds both levels, then the ECO's layout on the
+released top, runs the whole sign-off of the slice, the released top and the
+ECO, and the own checks and the hand-off on the ECO's layout. It ran once on a
+fresh clone of commit 7d076ba with an empty build/ and an empty ``HOME``, with
+``SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``, and passed in 104 minutes, while
+other simulations shared the machine:
+
+.. code-block:: text
+
+   layout: pass (2 min) wrote build/tcf/final/tcf.gds with 178 cells
+   signoff_tcf_slice: pass (13 min) PASS: setup +62.8 ps, hold +9.6 ps, skew +14.0 ps, ir 0.320%, power 23.3 mW
+   signoff_tcf: pass (36 min) PASS: setup +39.9 ps, hold +8.9 ps, skew +23.9 ps, ir 1.172%, power 203.3 mW
+   eco_layout: pass (1 min) wrote build/eco/count_snapshot/final/tcf.gds with 175 cells
+   signoff_tcf_count_snapshot: pass (39 min) PASS: setup +38.1 ps, hold +8.8 ps, skew +26.0 ps, ir 1.172%, power 203.5 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 3.46% of all cells, top 13.82%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 9.1% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 1.864% against 3%
+   ir-report: pass (3 min) ir-report: pass, VDD 1.582%, VSS 1.422% (limit 3.0%)
+   flat-timing: pass (0 min) worst setup +23.60 ps, hold +8.80 ps, skew 38.1 ps
+   handoff: pass (5 min) 21 files in build/handoff
+   make signoff: PASS after 104 min
+
+The released top's final DEF from this build equals the one of release 1.0's
+build, and the ECO's equals the one that the ECO's own development build gave.
+The slice's and the released top's figures equal release 1.0's. The vt-share
+and flat-timing lines now give the figure itself. The ECO's figures are in
+runs/eco_count_snapshot.rst and runs/signoff.csv, its report excerpt in
+runs/signoff_tcf_count_snapshot.txt. The hand-off's slice LEF, Liberty,
+netlist, SPEF and SDC are byte for byte those of release 1.0's hand-off and of
+views/, and its slice GDS has the same layout (KLayout's layout comparison
+finds no difference; the files differ only in the stream's date fields).

@@ -190,3 +190,25 @@ file named.
      - 0 (router), drc PASS
      - 3,424 (own cells)
      - release.rst
+   * - ECO count snapshot, first whole sign-off (cones reusing released
+       logic, release 1.0 bench)
+     - 1b5ac7f
+     - SIGNOFF FAIL (bench, coverage, mutants, gatesim, power, ir, levels,
+       goals, record)
+     - +39.9
+     - 0
+     - +8.9
+     - 0
+     - 0 (router), drc PASS
+     -
+     - eco_count_snapshot.rst
+   * - make signoff, clean checkout: ECO whole sign-off
+     - 7d076ba
+     - SIGNOFF PASS (30)
+     - +38.1
+     - 0
+     - +8.8
+     - 0
+     - 0 (router), drc PASS
+     - 3,476 (own cells)
+     - eco_count_snapshot.rst

@@ -17,6 +17,24 @@ tcf,setup_slack_ns,0.039944
 tcf,synth_cells,13691
 tcf,timed_endpoints,31422
 tcf,wire_length_um,340029
+tcf_count_snapshot,bench_bist_macros,32
+tcf_count_snapshot,bench_frame_cycles,1035
+tcf_count_snapshot,bench_idle_end_ns,9155
+tcf_count_snapshot,bench_idle_start_ns,3497
+tcf_count_snapshot,bench_latency_cycles,11
+tcf_count_snapshot,cell_area_um2,3475.84
+tcf_count_snapshot,core_area_um2,153858
+tcf_count_snapshot,die_area_um2,154232
+tcf_count_snapshot,excepted_endpoints,930
+tcf_count_snapshot,exceptions,14
+tcf_count_snapshot,hold_slack_ns,0.008796
+tcf_count_snapshot,max_delays_ns,0.943
+tcf_count_snapshot,period_ns,0.943
+tcf_count_snapshot,power_mw,203.489
+tcf_count_snapshot,setup_slack_ns,0.038134
+tcf_count_snapshot,synth_cells,13864
+tcf_count_snapshot,timed_endpoints,31740
+tcf_count_snapshot,wire_length_um,345623
 tcf_slice,bench_bist_macros,32
 tcf_slice,bench_frame_cycles,1035
 tcf_slice,bench_idle_end_ns,9155
