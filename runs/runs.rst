@@ -212,3 +212,13 @@ file named.
      - 0 (router), drc PASS
      - 3,476 (own cells)
      - eco_count_snapshot.rst
+   * - release run, ECO
+     - 7d076ba
+     - SIGNOFF PASS (31), release
+     - +38.1
+     - 0
+     - +8.8
+     - 0
+     - 0 (router), drc PASS
+     - 3,476 (own cells)
+     - eco_count_snapshot.rst
