@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. flow top load.tcl]
 source [file join $top_dir corners.tcl]
+source [file join $top_dir .. revision settings.tcl]
 
 set database $::env(DATABASE)
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : [file join $stage_dir repair_groups.txt]}]
@@ -38,6 +39,7 @@ set prefixes {
     split "design repair, fanout"
     input "port buffer"
     output "port buffer"
+    repeater "planned repeater"
 }
 set repair {}
 foreach inst [$block getInsts] {
@@ -197,7 +199,7 @@ proc end_kind {object} {
     return spine
 }
 
-# long: reach over this many microns, fanout: over this many loads
+# long: reach over this many microns, between any two ends, fanout: over this many loads
 set long_reach 100.0
 set wide_fanout 16
 
@@ -221,7 +223,7 @@ foreach {name prefix} $repair {
         }
         set from [end_kind $driver]
         set to [expr {[dict exists $kinds slice] ? "slice" : ([dict exists $kinds edge] ? "edge" : "spine")}]
-        if {$reach > $long_reach && ($from in {edge slice} || $to in {edge slice})} {
+        if {$reach > $long_reach} {
             set kind "long wire, $from to $to"
         } elseif {[llength $loads] > $wide_fanout} {
             set kind "fanout"
@@ -265,6 +267,8 @@ proc group_table {title groups order} {
 # cells of the top's own, and those in the spine between the slice columns
 set own_area 0.0
 set own_count 0
+set spare_area 0.0
+set spare_count 0
 set spine_area 0.0
 set west_edge 0
 set east_edge [[$block getDieArea] xMax]
@@ -281,6 +285,10 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set own_area [expr {$own_area + [area $inst]}]
     incr own_count
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [area $inst]}]
+        incr spare_count
+    }
     lassign [location $inst] x y
     if {$x * $dbu > $west_edge && $x * $dbu < $east_edge} {
         set spine_area [expr {$spine_area + [area $inst]}]
@@ -288,7 +296,9 @@ foreach inst [$block getInsts] {
 }
 
 set lines [list "database $database" \
-    [format "top cells %d, %.2f um2, of them in the spine %.2f um2" $own_count $own_area $spine_area] ""]
+    [format "top cells %d, %.2f um2, of them in the spine %.2f um2" $own_count $own_area $spine_area] \
+    [format "spare cells %d, %.2f um2; top cells without them %d, %.2f um2" $spare_count $spare_area \
+        [expr {$own_count - $spare_count}] [expr {$own_area - $spare_area}]] ""]
 set hold_order {inputs "top to slice" "slice to top" memories "scan inside the top" "apb side" outputs other}
 lappend lines {*}[group_table "hold buffers by the ends that they pad" $hold_groups $hold_order] ""
 lappend lines "worst scene of each hold group"
