@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""The top's own standard-cell power from the instance powers that make idle-power writes, with the
+spare cells apart, at the workload and in the idle window."""
+
+import argparse
+import sys
+
+
+def totals(path, spare_prefix):
+    own = spare = 0.0
+    count = spares = 0
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"{path}:{number}: not a name and a power: {line!r}")
+            name, watts = fields[0], float(fields[1])
+            if "/" in name:
+                continue
+            own += watts
+            count += 1
+            if name.startswith(spare_prefix):
+                spare += watts
+                spares += 1
+    if count == 0:
+        sys.exit(f"{path}: no instance of the top's own")
+    return own, spare, count, spares
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--workload", required=True, help="instance powers of the workload run")
+    parser.add_argument("--idle", required=True, help="instance powers of the idle window")
+    parser.add_argument("--spare-prefix", default="spare_")
+    args = parser.parse_args()
+
+    print(f"{'window':10} {'top own mW':>11} {'spares mW':>10} {'without spares mW':>18} {'spare cells':>12}")
+    for label, path in (("workload", args.workload), ("idle", args.idle)):
+        own, spare, count, spares = totals(path, args.spare_prefix)
+        print(f"{label:10} {1e3 * own:11.4f} {1e3 * spare:10.4f} {1e3 * (own - spare):18.4f} {spares:12d}")
+
+
+if __name__ == "__main__":
+    main()
