@@ -5,9 +5,14 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-# the functional ECO on the released top that make signoff and make handoff build (flow/eco.mk);
-# left empty, they build release 1.0
+# the release that make signoff and make handoff build: 1.2 (the top revision, flow/revision.mk),
+# 1.1 (the count snapshot ECO on the released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.0)
+ECO :=
+else
 ECO ?= count_snapshot
+endif
 
 .PHONY: all test help
 all: test
@@ -19,6 +24,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/revision.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command
@@ -53,4 +59,4 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) MAKE="$(MAKE)" ECO=$(ECO) SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/make_signoff.sh
+	BUILD=$(BUILD) MAKE="$(MAKE)" RELEASE=$(RELEASE) ECO=$(ECO) SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/make_signoff.sh

@@ -27,6 +27,12 @@ figure_flat_timing() {
         END { if (setup != "") printf "worst setup %+.2f ps, hold %+.2f ps, skew %.1f ps\n", setup, hold, skew }' "$1"
 }
 
+figure_repair_groups() {
+    awk '/^top cells / { cells = $3 } /^spare cells / { spares = $3 }
+        /long wire/ && /(design repair|setup repair|planned repeater)/ { long += $(NF - 1) }
+        END { if (cells != "") printf "top cells %d with %d spare cells, %d long-wire buffers\n", cells, spares, long }' "$1"
+}
+
 # $1 step name, $2 pattern of the line that carries its figure (or figure_NAME, a function that
 # reads it off the log), then the command
 step() {
@@ -70,16 +76,28 @@ signoff_level() {
         && signoff_figures "$1"
 }
 
-step layout 'wrote .*/tcf\.gds|tcf/final/gds\.stamp: inputs unchanged' $MAKE tcf_slice-gds tcf_slice-handoff tcf-gds
-step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
-step signoff_tcf '^PASS:' signoff_level tcf
+# release 1.2 lays the ECO's netlist out anew (the top revision); 1.1 patches the released top
+# by the ECO, and 1.0 is the released top alone
+release=${RELEASE:-1.2}
+[ -n "$ECO" ] || release=1.0
+echo "release $release" > "$LOG_DIR/release.txt"
 
-# the ECO on the released top, whose layout the own checks and the hand-off then take
 checks=
-if [ -n "$ECO" ]; then
-    step eco_layout 'wrote .*/tcf\.gds|gds\.stamp: inputs unchanged' $MAKE eco-gds
-    step "signoff_tcf_$ECO" '^PASS:' signoff_level "tcf_$ECO"
-    checks=eco-
+if [ "$release" = 1.2 ]; then
+    step layout 'wrote .*/tcf\.gds|tcf_revision/final/gds\.stamp: inputs unchanged' \
+        $MAKE tcf_slice-gds tcf_slice-handoff revision-gds
+    step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
+    step signoff_tcf_revision '^PASS:' signoff_level tcf_revision
+    checks=revision-
+else
+    step layout 'wrote .*/tcf\.gds|tcf/final/gds\.stamp: inputs unchanged' $MAKE tcf_slice-gds tcf_slice-handoff tcf-gds
+    step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
+    step signoff_tcf '^PASS:' signoff_level tcf
+    if [ "$release" = 1.1 ]; then
+        step eco_layout 'wrote .*/tcf\.gds|gds\.stamp: inputs unchanged' $MAKE eco-gds
+        step "signoff_tcf_$ECO" '^PASS:' signoff_level "tcf_$ECO"
+        checks=eco-
+    fi
 fi
 
 step scan-test 'as traced$' $MAKE ${checks}scan-test
@@ -90,5 +108,11 @@ step idle-power '%' $MAKE ${checks}idle-power
 step ir-total '%' $MAKE ${checks}ir-total
 step ir-report '^ir-report: pass' $MAKE ${checks}ir-report
 step flat-timing figure_flat_timing $MAKE ${checks}flat-timing
+if [ "$release" = 1.2 ]; then
+    step floorplan '^floorplan: pass' $MAKE check-floorplan-revision
+    step floorplan-selftest '^floorplan self-test: pass' $MAKE check-floorplan-revision-selftest
+    step repair-groups figure_repair_groups $MAKE revision-groups
+    step spares '^spares: pass' $MAKE revision-spares
+fi
 step handoff 'files in' bash -c "$MAKE handoff && echo \"\$(ls $BUILD/handoff | wc -l) files in $BUILD/handoff\""
 finish PASS
