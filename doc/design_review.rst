@@ -218,3 +218,83 @@ ECO's bench (interface, Class counts) and of its sign-off configuration.
        ``snapshot_readers``; ``snapshot_resets``; every new check but the
        controls fails on the release 1.0 RTL (the ECO's run record)
 
+
+Top revision (release 1.2)
+--------------------------
+
+The plan of the top revision was reviewed in the same way, against the
+specification, the top's run records, layout scripts, constraints and RTL
+widths, before the work started. Its runs are those of the revision's layout
+and sign-off configuration (specification, Top revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The first targets (20,000 cells, 3,200 um2) assumed that moving the
+       boundary registers removes the long wires. The move shortens no wire,
+       and the repair record puts 4,579 buffers on long wires against 1,675
+       crosstalk cures, 975 fanout, 1,069 timing and 826 port buffers, so
+       even with every long-wire buffer gone the top holds 20,727 cells.
+     - serious
+     - The targets follow the groups that the move acts on: long-wire buffers
+       of both repairs at most 2,300 with the planned repeaters counted, at
+       most 22,500 cells without the spares, and cell area with the spares no
+       more than release 1.1's. The crosstalk repair stays on.
+     - ``make release-groups`` and ``make revision-groups`` (the top repair
+       groups on both routed tops, in the revision's run record)
+   * - 23
+     - A spare flip-flop with its inputs tied breaks its chain, and a
+       dont-touch flip-flop is skipped by the tree builder, so it never reaches
+       an ungated leaf.
+     - serious
+     - D tied, SE on ``scan_en``, SI and QN stitched into a ``clk`` chain and
+       CLK on ``clk``; inserted before stitching, free through the tree and
+       dont-touch from the cts stage on. Only spare gates and buffers have
+       tied inputs and open outputs.
+     - ``scan-test`` with the spare flops in the chains; sign-off structure
+       and equiv; ``make revision-spares`` (each spare flop's leaf and clock
+       path, with its self-test)
+   * - 24
+     - Sized from the 1.1 patch's cell classes with two- to four-input gates
+       only, the spares cannot take that patch: 51 of its other gates have
+       five to eight inputs, and it needed 159 repair buffers against 50.
+     - serious
+     - Two clusters (north and south), each with 60 flip-flops, 460 gates of
+       which about 15% are five- to eight-input AO and OA cells, 160 buffers
+       and tie cells.
+     - ``make revision-spares`` (spare map); ``make revision-spare-dry-map``
+       (the 1.1 patch mapped onto the north cluster)
+   * - 25
+     - The plan gave 58 lane bits and 68 merge bits a slice, and no place to
+       the shared T2 bits, against 56 and 66 in the RTL.
+     - moderate
+     - The row groups are found by ``LANE_IN_BITS`` and ``LANE_OUT_BITS`` of
+       the RTL package and by tracing each slice pin to its flip-flop; the
+       shared T2 bits stay at the south end.
+     - ``make check-floorplan-revision`` and its self-test, which moves one
+       lane flip-flop of slice 2 into another row
+   * - 26
+     - Repeaters left free are removed or rebuffered by the three repair
+       stages, and the route stage's repair adds buffers beside them.
+     - minor
+     - The repeaters are placed by a stage of their own, and they and the
+       nets between them are dont-touch. They are counted in the long-wire
+       target.
+     - ``make revision-groups`` (planned repeaters by group on the routed
+       top against the repeater stage's plan)
+   * - 27
+     - Spare flip-flops on running leaves draw clock power: the 1.1 change's
+       53 flip-flops added 0.12 mW of idle power, so 120 spare flip-flops add
+       about 0.3 mW.
+     - minor
+     - The power target reads "no higher with the spares", and the spares'
+       share is shown apart.
+     - ``idle-power`` on the revision, with the spares' instance powers
+       summed apart
