@@ -50,6 +50,8 @@ ci-early:
 	signoff run signoff/tcf_slice.toml --early $(BUILD)/tcf_slice/detail_place/tcf_slice.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf_slice
 	$(MAKE) tcf-synth tcf_slice-views
 	signoff run signoff/tcf.toml --early $(BUILD)/tcf/synth/tcf.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf
+	$(MAKE) revision-detail_place check-floorplan-revision-place check-floorplan-revision-selftest
+	signoff run signoff/tcf_revision.toml --early $(BUILD)/tcf_revision/detail_place/tcf.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf_revision
 
 test: ci
 

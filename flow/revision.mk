@@ -5,13 +5,14 @@ REVISION_DIR := $(BUILD)/tcf_revision
 REVISION_NETLIST := $(ECO_DIR)/synth/tcf.v
 REVISION_COMMON := flow/revision/settings.tcl flow/revision/rows.tcl
 
-revision_run = STAGE_DIR=$(REVISION_DIR)/$(1) NETLIST=$(REVISION_NETLIST) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) \
+revision_run = STAGE_DIR=$(REVISION_DIR)/$(1) NETLIST=$(REVISION_NETLIST) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) ECO_PASS=$(ECO_PASS) \
     $(call top_layout_run,$(2),$(REVISION_DIR)/$(1)/log)
 
 REVISION_INPUTS_scan_swap := flow/top/scan_swap.tcl flow/scan.tcl flow/revision/spares.tcl rtl/tcf_pkg.sv
 REVISION_INPUTS_scan_stitch := flow/scan.tcl
 REVISION_INPUTS_cts := flow/top/corners.tcl tools/top_pnr.mk $(VIEW_DIR)/tcf_slice_ff.lib
 REVISION_INPUTS_route_base := flow/top/corners.tcl $(VIEW_DIR)/tcf_slice_ff.lib
+REVISION_INPUTS_route_eco := flow/top/corners.tcl $(VIEW_DIR)/tcf_slice_ff.lib
 REVISION_INPUTS_route := flow/top/corners.tcl $(VIEW_DIR)/tcf_slice_ff.lib
 REVISION_INPUTS_final := flow/top/corners.tcl $(VIEW_DIR)/tcf_slice_tt.lib $(VIEW_DIR)/tcf_slice_ff.lib
 
@@ -30,10 +31,13 @@ $(eval $(call revision_stage,scan_stitch,revision-global_place,$(REVISION_DIR)/g
 $(eval $(call revision_stage,repeaters,revision-scan_stitch,$(REVISION_DIR)/scan_stitch/stamp,flow/revision/repeaters.tcl))
 $(eval $(call revision_stage,detail_place,revision-repeaters,$(REVISION_DIR)/repeaters/stamp,flow/revision/detail_place.tcl))
 $(eval $(call revision_stage,cts,revision-detail_place,$(REVISION_DIR)/detail_place/stamp,flow/revision/cts.tcl))
-# the released route stage, then a timing ECO on its routed database in the folder that the
-# final stage reads
+# the released route stage, then two passes of a timing ECO on its routed database, the second
+# in the folder that the final stage reads
 $(eval $(call revision_stage,route_base,revision-cts,$(REVISION_DIR)/cts/stamp,flow/top/route.tcl))
-$(eval $(call revision_stage,route,revision-route_base,$(REVISION_DIR)/route_base/stamp,flow/revision/timing_eco.tcl))
+$(eval $(call revision_stage,route_eco,revision-route_base,$(REVISION_DIR)/route_base/stamp,flow/revision/timing_eco.tcl))
+$(eval $(call revision_stage,route,revision-route_eco,$(REVISION_DIR)/route_eco/stamp,flow/revision/timing_eco.tcl))
+revision-route_eco: ECO_PASS = both
+revision-route: ECO_PASS = fast
 $(eval $(call revision_stage,final,revision-route,$(REVISION_DIR)/route/stamp,flow/top/final.tcl))
 
 .PHONY: revision-place revision-image
@@ -93,7 +97,12 @@ $(addprefix revision-,$(ECO_CHECKS)): eco-source
 
 # the revised top held to its floorplan: rows, end boxes, spare clusters, repeaters and layers,
 # on the placed top and again on the routed one for the repeaters' layers
-.PHONY: check-floorplan-revision check-floorplan-revision-selftest
+.PHONY: check-floorplan-revision check-floorplan-revision-place check-floorplan-revision-selftest
+check-floorplan-revision-place: revision-detail_place
+	@mkdir -p $(REVISION_DIR)/checks
+	set -o pipefail; DEF=$(REVISION_DIR)/detail_place/tcf.def VIEW_DIR=$(VIEW_DIR) taskset -c $(TOP_CPUS) openroad -exit -no_init \
+	    scripts/check_revision_floorplan.tcl 2>&1 | tee $(REVISION_DIR)/checks/floorplan_detail_place.log
+
 check-floorplan-revision: revision-final
 	@mkdir -p $(REVISION_DIR)/checks
 	set -o pipefail; for stage in detail_place final; do \

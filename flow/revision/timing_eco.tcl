@@ -2,15 +2,34 @@ source [file join [file dirname [file normalize [info script]]] .. top load.tcl]
 source [file join $top_dir corners.tcl]
 source [file join $top_dir .. revision settings.tcl]
 
-# the routed top with extracted parasitics at both corners, as sign-off times it
-load_corners route_base
-load_modes
+# The first pass mends setup and hold with both corners loaded. Sign-off times one corner at a
+# time, and the port budgets then count from a register that the fast corner alone picks, so
+# the second pass mends hold again with the fast corner alone.
+set pass $::env(ECO_PASS)
+if {$pass eq "both"} {
+    load_corners route_base
+    load_modes
+    set corners {slow fast}
+} else {
+    load_corners route_eco {fast FF}
+    foreach mode {func shift} {
+        set_mode $mode
+        set ::MODE $mode
+        load_tree_constraints
+    }
+    define_scene shift_fast -mode shift -liberty [corner_libraries FF]
+    set_mode func
+    set ::MODE func
+    set corners {fast}
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+
+# the routed top with extracted parasitics, as sign-off times it
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set spef [file join $stage_dir base.spef]
 write_spef $spef
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $spef
 }
 report_scenes
@@ -22,7 +41,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 remove_fillers
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$pass eq "both"} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 set added {}
 set resized 0
