@@ -2,12 +2,13 @@ Integration notes
 =================
 
 The filter is delivered as one hard macro ``tcf`` that contains eight copies of
-the hardened slice ``tcf_slice``. This page describes release 1.1, which is
-release 1.0 with the count snapshot made as a functional ECO on the routed top
-(`Changes since release 1.0`_). It sits between the depth engine, which abuts
+the hardened slice ``tcf_slice``. This page describes release 1.2, a new
+layout of the top with the function of release 1.1 (the count snapshot) and
+the slice of release 1.0, which holds spare cells for metal-only changes
+(`Changes since release 1.1`_, `Spare cells`_). It sits between the depth engine, which abuts
 its north edge, and the packer, one channel south of it. The ports,
-registers and reset behaviour are given in the interface specification
-(doc/interface.rst); this page covers what the SoC must provide.
+registers and reset behaviour are given in the interface specification; this
+page covers what the SoC must provide.
 
 Clocks and resets
 -----------------
@@ -117,12 +118,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into build/handoff/: the
-slice's from its final stage, the top's from the final stage of the ECO
-(build/eco/count_snapshot/final), the slices' GDS merged into it. The folder
-also takes the IR drop report of the ECO's layout, which ``ir-report`` writes
-on it, and the target stops with a message when that report is missing.
-``make handoff ECO=`` writes release 1.0's views instead, from the top's own
-final stage and build/checks/ir_report/. Each
+slice's from its final stage, the top's from the final stage of the top
+revision (build/tcf_revision/final), the slices' GDS merged into it. The folder
+also takes the IR drop report of that layout, which ``ir-report`` writes on
+it, and the target stops with a message when that report is missing.
+``make handoff RELEASE=1.1`` writes release 1.1's views, from the ECO's final
+stage (build/eco/count_snapshot/final), and ``make handoff RELEASE=1.0`` (or
+``ECO=``) release 1.0's, from the released top's final stage and
+build/checks/ir_report/. Each
 step runs again only when the content of its inputs changes. The names of the
 level (``tcf_slice`` or ``tcf``), corner (``ss``, ``tt``, ``ff``) and mode
 (``func``, ``shift``, ``bist``) are part of each file name.
@@ -218,6 +221,79 @@ trees behind it.
 The slice's LEF and Liberty views, without their generator line, are also
 committed in views/ and held equal to a fresh build by sign-off's rebuilt
 check. The top is built with those views.
+
+Spare cells
+-----------
+
+The top holds two clusters of spare cells for changes in metal alone, in the
+spine between the slice columns: north from 20 to 100 um below the core's
+north edge (among the input, APB, BIST, sequencer and counters) and south from
+20 to 100 um above its south edge (among the output cluster). Each cluster has
+the same 777 cells on every fourth row, about 3 um apart, and every one is
+fixed and dont-touch in the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells a cluster
+     - count
+     - connection
+   * - SDFHx1 scan flip-flops
+     - 60
+     - D on a tie cell, SE on ``scan_en``, CLK on an ungated ``clk`` leaf,
+       SI and QN in a ``clk`` chain
+   * - inverters (INVx1, x2, x3)
+     - 230
+     - inputs on a tie cell, output open
+   * - AND-OR (AO21, AO22, AO32)
+     - 92
+     - as above
+   * - five- to eight-input AO and OA (AO33, AO222, AO322, AO332, OA33,
+       OA222, OA331)
+     - 69
+     - as above
+   * - two- to four-input AND, OR, OA (AND2 to AND4, OR2 to OR4, OA21, OA22)
+     - 69
+     - as above
+   * - buffers (BUFx2, BUFx4, BUFx6f)
+     - 160
+     - as above
+   * - TIELOx1 driving the spares
+     - 85
+     - each ties the inputs of the next 8 spares
+   * - free TIEHIx1 and TIELOx1
+     - 12
+     - output open
+
+A spare gate is named ``spare_north_NNNN`` or ``spare_south_NNNN``, a tie
+``spare_CLUSTER_tie_NNN`` and a free tie ``spare_CLUSTER_free_tie_NN``, so an
+ECO script finds them by the prefix ``spare_``. The master gives the function.
+Every spare flip-flop sits on a leaf buffer that reaches ``clk`` through
+buffers alone, 10 or 11 levels deep, with no clock gate above it
+(``make revision-spares`` lists the leaf and the path of each). A change that
+needs a gated clock must take a leaf of that gate's tree. The spare flip-flops
+sit in the chains on ``scan_in[33]`` to ``scan_in[37]`` (8, 38, 20, 50 and 4
+of them), which hold 650 flip-flops each (649 on ``scan_in[38]``). A spare
+flip-flop that an ECO takes keeps its place in the chain, so the chains keep
+their lengths. The whole 1.1 change, with the repair buffers that its layout
+needed, maps onto the north cluster alone, 93 of its cells by small rebuilds
+(the top revision's run record); it leaves 57 spares of that cluster.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 lays out the top again. Its function, ports, pins, budgets, modes,
+register map and ``ID`` are release 1.1's, and the slice and its views are
+release 1.0's. The top's registers that meet the slices stand beside the
+slices' pins in each row, the spine's buses have planned repeaters, and the
+two spare clusters are new. The top's chains on ``scan_in[32]`` to
+``scan_in[38]`` are stitched again, the spare flip-flops included: those on
+``scan_in[32]`` to ``scan_in[37]`` hold 650 flip-flops each and give their
+input's pattern true at the output, the one on ``scan_in[38]`` holds 649 and
+gives it inverted. In release 1.1 each of these seven chains gave it
+inverted. Each slice's clock pin takes one more buffer after the
+top's tree, so the slices' clocks are about 10 ps later against the top's own
+flip-flops than in release 1.1.
 
 Changes since release 1.0
 -------------------------

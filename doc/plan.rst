@@ -629,3 +629,182 @@ The static analysis joins a slice's current to its pins on the slice's centre
 line, and with M7 at 10.8 um two thirds of the top's drop lay in the 4.8 um of
 M6 pin between that line and the nearest M7 straps. The M7 offset therefore
 puts a strap of each net within 1.8 um of the centre line of both columns.
+
+Top revision
+------------
+
+Release 1.2 lays the top out again from the netlist of the count snapshot
+ECO, so its function is release 1.1's, with the slice of release 1.0. The die,
+pins, slice places and orientations, grid, clocks and constraints are those of
+the released top (Floorplan, Top). The revision moves the registers that meet
+the slices into the slices' rows, plans repeaters on the spine's buses and adds
+two clusters of spare cells for metal-only changes.
+
+Floorplan by data flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - release 1.1
+     - revision
+   * - T1 lane bits of slice k (``LANE_IN_BITS`` = 56)
+     - north end of the spine
+     - box beside slice k's ``lane_in`` pins, in its row
+   * - T2 merge bits of slice k (``LANE_OUT_BITS`` = 66)
+     - south half
+     - box beside slice k's ``lane_out`` pins, in its row
+   * - T2 shared bits (header, ``merge_valid``, ``merge_hit``, hit index)
+     - south half
+     - box at the south end of the spine
+   * - class counters
+     - middle of the spine
+     - box at the north end of the spine
+   * - T1 control word, T0, T3, ``adv`` flip-flops
+     - north end, north end, south end, beside each ``adv`` pin
+     - unchanged
+
+Each row box is 10 um wide, starts 2 um out from the slice's spine edge (its
+keep-out) and spans the pins of its bus with 2 um to spare, so it lies in the
+12 um channel. The registers are found from the slice: each ``lane_in`` pin is
+traced back through inverters and buffers to its flip-flop, and each
+``lane_out`` pin forward to the flip-flop that it loads, and the traced names
+must be the lane and merge bits that the RTL package's widths give for that
+slice. A lane bit's group also holds the gate that alone drives its D pin and
+the inverter between its QN and the pin (168 cells a slice). The end boxes are
+80 um tall and span the spine between the row boxes. Every box is a region
+that holds its members and leaves room for other cells.
+
+The control word stays at the north end as one tree down the spine. Each bit
+has eight loads, two in each row, which a trunk with a tap at each row serves
+(Repeater plan). A copy per row would add about 135 flip-flops that the RTL
+does not have.
+
+The move shortens no wire. It moves the long wires out of the slice-boundary
+paths, which have about 500 ps on the top's side, into T0 to T1 and T2 to T3,
+which are paths inside the top with a whole cycle.
+
+Repeater plan
+~~~~~~~~~~~~~
+
+The spine's buses run north and south on its vertical layers, M5 and M7. A
+repeater drives one stage of wire, and its edge at the far end must stay under
+about 70 ps at SS: the layout tool's crosstalk repair cures nets between the
+slices whose edges are slower than about 7.5% of the period. The stages below
+start from a 40 ps edge, take the kit's Liberty tables at SS and the
+platform's wire values (M5 19.3 ohm and 0.172 fF per um, M7 12.5 ohm and
+0.147 fF per um), and are written by ``scripts/repeater_spacing.py``:
+
+.. list-table:: far-end edge / stage delay (ps) and delay per um
+   :header-rows: 1
+
+   * - repeater
+     - layer
+     - 60 um
+     - 100 um
+     - 120 um
+     - 150 um
+   * - BUFx4
+     - M5
+     - 42 / 53, 0.89
+     - 72 / 76, 0.76
+     - 89 / 89, 0.74
+     - 121 / 110, 0.73
+   * - BUFx4
+     - M7
+     - 37 / 48, 0.80
+     - 57 / 65, 0.65
+     - 69 / 74, 0.62
+     - 88 / 89, 0.59
+   * - BUFx6f
+     - M7
+     - 26 / 32, 0.53
+     - 43 / 45, 0.45
+     - 54 / 52, 0.43
+     - 72 / 63, 0.42
+
+The repeaters are BUFx4 every 100 um: their edge is 57 ps on M7 and 72 ps on
+M5, their delay per um is within 3% of the best of the table on either layer,
+and BUFx4 is the smallest cell that holds that edge. A row of the spine is
+108 um, so the farthest row (about 330 um) takes four stages. The repeater
+stage plans a trunk for every signal net with at most 12 loads, apart from
+clocks, test controls, ties and ports: the loads are grouped by slice row, a
+trunk runs from the driver each way, each row's loads hang on a tap at their
+centre, and a row within 60 um of the last stage takes none. The first
+repeater of each hop stands at its start, so no small driver sees a long
+wire. Repeaters stand in the spine between the row boxes, are dont-touch, and
+so are the nets between them, so that later repair neither removes nor
+duplicates them. They are counted with the long-wire buffers.
+
+The router chooses the layers. On the routed top the trunks run 36% on M5, 25%
+on M7 and 30% on M3. Holding them to M6 and M7 by the layout tool's own layer
+rule left 2,525 overflows at global route against 492, so the layers are
+reported by the floorplan check and not held.
+
+Spare cells
+~~~~~~~~~~~
+
+Two clusters of spare cells stand in the spine between the row boxes, from
+20 to 100 um inside the north and the south end of the core: the north one
+among the input, APB, BIST, sequencer and counters, where the 1.1 change
+landed, and the south one among the output cluster. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - masters (LVT)
+   * - scan flip-flops
+     - 60
+     - SDFHx1
+   * - inverters
+     - 230
+     - INVx1 150, INVx2 60, INVx3 20
+   * - AND-OR
+     - 92
+     - AO32x1 40, AO21x1 26, AO22x1 26
+   * - five- to eight-input AO and OA
+     - 69
+     - AO33x2 12, AO222x2 12, AO322x2 10, AO332x1 10, OA33x2 8, OA222x2 9,
+       OA331x1 8
+   * - two- to four-input AND, OR and OA
+     - 69
+     - AND2x2 10, AND3x1 8, AND4x1 6, OR2x2 10, OR3x1 8, OR4x1 6, OA21x2 12,
+       OA22x2 9
+   * - buffers
+     - 160
+     - BUFx2 100, BUFx4 40, BUFx6f 20
+   * - tie cells
+     - 97
+     - TIELOx1 85 (each drives the inputs of the next 8 spares), free
+       TIEHIx1 6 and TIELOx1 6
+
+The cells are mixed evenly and placed on every fourth row, about 3 um apart,
+and fixed. A spare gate or buffer has its inputs on a tie cell and its output
+open, and is dont-touch. A spare flip-flop has D on a tie cell, SE on
+``scan_en``, CLK on the ``clk`` port's net, and SI and QN in the ``clk``
+chains that the stitch builds by place. It stays free through the clock tree,
+so that the tree builder puts it on an ungated leaf, and is dont-touch from the
+end of the cts stage. Every spare is named ``spare_north_NNNN`` or
+``spare_south_NNNN`` (ties ``spare_CLUSTER_tie_NNN`` and
+``spare_CLUSTER_free_tie_NN``). The spares are not counted against the
+synthesized cell ceiling and are reported apart.
+
+Clock and timing closure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The T2 merge bits stand within a few um of the ``lane_out`` pins, so a slice's
+outputs reach them a few ps after the slice's own clock. Behind a balanced tree
+hold from S4 to T2 missed by up to 14 ps at FF before repair, on 408 of the 528
+bits. After the tree each slice's clock pin takes one BUFx2, about 10 ps at FF,
+which T1 to S0 (over 30 ps of hold) and S4 to T2 (over 600 ps of setup) can
+spare.
+
+The routed top takes a timing ECO in two passes on extracted wires. The first
+mends setup to 35 ps and hold to 8.5 ps with both corners loaded. Sign-off
+times one corner at a time, and the port budgets count from the register
+nearest the mean arrival at that corner, so the second pass mends hold again
+with the fast corner alone. Only the new and resized cells move, and their
+nets are routed again.
