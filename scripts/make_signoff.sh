@@ -113,6 +113,7 @@ if [ "$release" = 1.2 ]; then
     step floorplan-selftest '^floorplan self-test: pass' $MAKE check-floorplan-revision-selftest
     step repair-groups figure_repair_groups $MAKE revision-groups
     step spares '^spares: pass' $MAKE revision-spares
+    step top-power '^workload' $MAKE revision-top-power
 fi
 step handoff 'files in' bash -c "$MAKE handoff && echo \"\$(ls $BUILD/handoff | wc -l) files in $BUILD/handoff\""
 finish PASS
