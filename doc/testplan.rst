@@ -525,3 +525,48 @@ RTL file or of the bench, built outside the tree, and failed there.
    * - no history after a reset from a random start
      - the slot table not reset
      - ``reset_random``
+
+Top revision
+------------
+
+Release 1.2 changes the top's layout alone, so the bench and its runs are
+release 1.1's, run on the revision's final netlists by ``gatesim`` in its
+sign-off and by the own checks (``make revision-CHECK``). The layout's own
+checks of the revision are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - seen to fail
+   * - ``make check-floorplan-revision``
+     - on the placed and the routed top: each slice's lane and merge bits,
+       found by the RTL package's widths and names, inside the box beside
+       that slice's pins; the counters and the shared T2 bits in their end
+       boxes; every spare in its cluster and each cluster's mix; repeaters in
+       the gap between the slice columns and clear of every slice; the signal
+       layers and the pin layer. It reports the repeaters' wire by layer.
+     - its self-test moves one lane flip-flop of slice 2 into slice 1's row
+       and one south spare out of its cluster, and passes only when exactly
+       those two faults are reported
+   * - ``make revision-spares``
+     - every spare by cluster and master; each spare flip-flop's leaf and
+       clock path up to ``clk`` with no clock gate, SE on ``scan_en``, D on
+       a tie, SI driven and QN used; every spare dont-touch
+     - its self-test moves one spare flip-flop's CLK onto the output of
+       ``u_output.u_t2_gate`` and clears another spare's dont-touch, and
+       passes only when exactly those two faults are reported
+   * - ``make revision-scan-test``
+     - the shift run through all 40 chains of the revision's netlists, the
+       120 spare flip-flops included
+     - the slice's cut-chain self-test (``scan-test-selftest``)
+   * - ``make revision-groups``
+     - the top repair groups (no limit, a record)
+     -
+   * - ``make revision-top-power``
+     - the top's own standard-cell power at the workload and in the idle
+       window, with the spares apart (no limit, a record)
+     -
+
+The floorplan check and its self-test also run in CI on the placed top.
