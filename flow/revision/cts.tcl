@@ -21,16 +21,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "spare flops held: $held"
 
-# each slice's clock pin later by its own buffers, for hold from S4 into the T2 bits beside it
-lassign $slice_clock_delay delay_cell delay_stages
-foreach slice [concat $west_slices $east_slices] {
-    for {set stage 0} {$stage < $delay_stages} {incr stage} {
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $slice/clk] \
-            -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
-    }
-}
-
-
 load_modes
 estimate_parasitics -placement
 report_tree

@@ -31,12 +31,6 @@ set repeater_reach 60.0
 set repeater_max_loads 12
 set repeater_prefix repeater
 
-# The T2 merge bits stand beside the S4 pins, so a slice's outputs reach them a few ps after its
-# own clock, and hold at FF misses by up to 15 ps behind a balanced tree. Each slice's clock pin
-# takes this many buffers after the tree, about 10 ps at FF, which T1 to S0 (over 30 ps of hold)
-# and S4 to T2 (over 600 ps of setup) can spare.
-set slice_clock_delay {BUFx2_ASAP7_75t_L 1}
-
 # the timing ECO on the routed top aims at the release's sign-off targets of 30 ps setup and 8 ps
 # hold, with a few ps in hand for the new wires
 set eco_setup_margin 35
