@@ -34,15 +34,32 @@ foreach slice $slices {
 }
 read_spef $top_final/tcf.spef
 
-# The full adders' unused CON outputs have no wire, so a few drivers stay without parasitics.
+# Open outputs (the full adders' unused CON and SN, the spare cells' outputs) have no wire and
+# count as drivers without parasitics, so only the drivers of a net are held to the limit.
 with_output_to_variable text {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $text -> unextracted]} {
+if {![regexp {Found (\d+) unannotated drivers} $text -> found]} {
     error "no parasitic annotation count in:\n$text"
 }
+set unextracted 0
+foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {[string match Found* $name]} break
+    if {$name eq ""} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+        error "unannotated driver $name not found"
+    }
+    if {[llength [get_nets -quiet -of_objects $pin]]} {
+        incr unextracted
+    }
+}
+if {[regexp {Found (\d+) partially unannotated drivers} $text -> partly]} {
+    incr unextracted $partly
+}
 set nets [llength [get_nets -hier *]]
-puts "$unextracted of $nets nets without parasitics"
+puts "$found open outputs and drivers without parasitics, $unextracted of them on one of $nets nets"
 if {$unextracted > 0.001 * $nets} {
     error "$unextracted nets have no parasitics"
 }
