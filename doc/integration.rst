@@ -291,9 +291,7 @@ two spare clusters are new. The top's chains on ``scan_in[32]`` to
 ``scan_in[32]`` to ``scan_in[37]`` hold 650 flip-flops each and give their
 input's pattern true at the output, the one on ``scan_in[38]`` holds 649 and
 gives it inverted. In release 1.1 each of these seven chains gave it
-inverted. Each slice's clock pin takes one more buffer after the
-top's tree, so the slices' clocks are about 10 ps later against the top's own
-flip-flops than in release 1.1.
+inverted.
 
 Changes since release 1.0
 -------------------------

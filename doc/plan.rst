@@ -737,8 +737,8 @@ wire. Repeaters stand in the spine between the row boxes, are dont-touch, and
 so are the nets between them, so that later repair neither removes nor
 duplicates them. They are counted with the long-wire buffers.
 
-The router chooses the layers. On the routed top the trunks run 36% on M5, 25%
-on M7 and 30% on M3. Holding them to M6 and M7 by the layout tool's own layer
+The router chooses the layers. On the routed top the trunks run 36% on M5, 27%
+on M7 and 29% on M3. Holding them to M6 and M7 by the layout tool's own layer
 rule left 2,525 overflows at global route against 492, so the layers are
 reported by the floorplan check and not held.
 
@@ -796,11 +796,13 @@ Clock and timing closure
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The T2 merge bits stand within a few um of the ``lane_out`` pins, so a slice's
-outputs reach them a few ps after the slice's own clock. Behind a balanced tree
-hold from S4 to T2 missed by up to 14 ps at FF before repair, on 408 of the 528
-bits. After the tree each slice's clock pin takes one BUFx2, about 10 ps at FF,
-which T1 to S0 (over 30 ps of hold) and S4 to T2 (over 600 ps of setup) can
-spare.
+outputs reach them a few ps after the slice's own clock. Behind the balanced
+tree, hold from S4 to T2 misses by up to 14 ps at FF before repair, and hold
+repair pads those paths. A buffer on each slice's clock pin would move that
+hold to T1 to S0, which has over 30 ps to spare, but it makes the slices
+about 27 ps later at SS than the top's flip-flops, which breaks the 50 ps of
+flat skew that the revision keeps, so the slices take their clock as the tree
+gives it.
 
 The routed top takes a timing ECO in two passes on extracted wires. The first
 mends setup to 35 ps and hold to 8.5 ps with both corners loaded. Sign-off
