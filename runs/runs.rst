@@ -222,3 +222,43 @@ file named.
      - 0 (router), drc PASS
      - 3,476 (own cells)
      - eco_count_snapshot.rst
+   * - top revision, repeaters every 150 um, T3 boxed at the south end
+     - before a0b0907
+     - route (stopped)
+     -
+     -
+     -
+     - 6,571
+     - 8,756 (router, third pass)
+     -
+     - top_revision.rst
+   * - top revision, repeaters every 100 um
+     - before a0b0907
+     - final
+     - +31.4
+     - 0
+     - +7.4
+     - 425
+     - 0 (router)
+     - 3,763 (own cells with spares)
+     - top_revision.rst
+   * - make signoff, clean checkout: release 1.2, slice delay buffers
+     - 54612fd
+     - SIGNOFF FAIL (goals: cell area)
+     - +55.1
+     - 0
+     - +8.8
+     - 0
+     - 0 (router), drc PASS
+     - 3,890 (own cells with spares)
+     - top_revision.rst
+   * - make signoff, clean checkout: release 1.2, stopped at idle-power
+     - b9353ec
+     - SIGNOFF OPEN (28, goals pending)
+     - +39.6
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - make_signoff.rst
