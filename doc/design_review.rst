@@ -296,5 +296,5 @@ and sign-off configuration (specification, Top revision).
      - minor
      - The power target reads "no higher with the spares", and the spares'
        share is shown apart.
-     - ``idle-power`` on the revision, with the spares' instance powers
-       summed apart
+     - ``make revision-top-power`` (the top's own power at the workload and
+       in the idle window, with the spares' instance powers summed apart)

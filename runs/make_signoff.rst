@@ -144,3 +144,58 @@ runs/signoff_tcf_count_snapshot.txt. The hand-off's slice LEF, Liberty,
 netlist, SPEF and SDC are byte for byte those of release 1.0's hand-off and of
 views/, and its slice GDS has the same layout (KLayout's layout comparison
 finds no difference; the files differ only in the stream's date fields).
+
+Release 1.2
+-----------
+
+``make signoff`` now builds release 1.2 by default: the slice and the revised
+top to GDS, the whole sign-off of both, every own check on the revision's
+layout (with the floorplan check and its self-test, the repair groups, the
+spare report and the top's own power), and the hand-off. ``RELEASE=1.1`` and
+``RELEASE=1.0`` build the earlier releases. The revision's verdict may be
+open, since its cell area goal stands in signoff/pending. It ran on fresh
+clones with an empty build/ and an empty ``HOME``, with
+``SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``, while drc draws of other seeds
+shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - outcome
+   * - bd65401
+     - stopped after 49 minutes: the revision's sign-off failed on goals
+       alone (cell area), before the miss was listed
+   * - b9353ec
+     - stopped after 48 minutes at idle-power: the spare cells' open outputs
+       counted as nets without parasitics (1,321 of 132,702); the power script
+       now counts only drivers on a net
+   * - 6ff47f2
+     - PASS after 65 minutes
+
+.. code-block:: text
+
+   layout: pass (3 min) wrote build/tcf_revision/final/tcf.gds with 184 cells
+   signoff_tcf_slice: pass (9 min) PASS: setup +62.8 ps, hold +9.6 ps, skew +14.0 ps, ir 0.320%, power 23.3 mW
+   signoff_tcf_revision: pass (39 min) OPEN: setup +39.6 ps, hold +9.0 ps, skew +37.2 ps, ir 1.172%, power 205.9 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 4.00% of all cells, top 14.53%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 9.3% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 1.864% against 3%
+   ir-report: pass (3 min) ir-report: pass, VDD 1.580%, VSS 1.422% (limit 3.0%)
+   flat-timing: pass (0 min) worst setup +10.48 ps, hold +8.89 ps, skew 38.6 ps
+   floorplan: pass (0 min) floorplan: pass
+   floorplan-selftest: pass (0 min) floorplan self-test: pass
+   repair-groups: pass (0 min) top cells 29812 with 1554 spare cells, 5187 long-wire buffers
+   spares: pass (0 min) spares: pass
+   top-power: pass (0 min) workload       19.9019     0.1614            19.7406         1554
+   handoff: pass (6 min) 21 files in build/handoff
+   make signoff: PASS after 65 min
+
+The revision's sign-off passed 28 checks and left goals open (cell area
+3,948.2 um2 against 3,475.8). The slice's figures equal release 1.0's. The
+long-wire figure of the repair-groups line counts the planned repeaters on
+trees over 100 um; with the 145 on shorter trees it is 5,332 (the top
+revision's run record).

@@ -35,6 +35,24 @@ tcf_count_snapshot,setup_slack_ns,0.038134
 tcf_count_snapshot,synth_cells,13864
 tcf_count_snapshot,timed_endpoints,31740
 tcf_count_snapshot,wire_length_um,345623
+tcf_revision,bench_bist_macros,32
+tcf_revision,bench_frame_cycles,1035
+tcf_revision,bench_idle_end_ns,9155
+tcf_revision,bench_idle_start_ns,3497
+tcf_revision,bench_latency_cycles,11
+tcf_revision,cell_area_um2,3948.18
+tcf_revision,core_area_um2,153858
+tcf_revision,die_area_um2,154232
+tcf_revision,excepted_endpoints,930
+tcf_revision,exceptions,14
+tcf_revision,hold_slack_ns,0.008961
+tcf_revision,max_delays_ns,0.943
+tcf_revision,period_ns,0.943
+tcf_revision,power_mw,205.871
+tcf_revision,setup_slack_ns,0.039553
+tcf_revision,synth_cells,13864
+tcf_revision,timed_endpoints,32100
+tcf_revision,wire_length_um,404576
 tcf_slice,bench_bist_macros,32
 tcf_slice,bench_frame_cycles,1035
 tcf_slice,bench_idle_end_ns,9155
