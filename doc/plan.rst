@@ -725,8 +725,9 @@ platform's wire values (M5 19.3 ohm and 0.172 fF per um, M7 12.5 ohm and
      - 72 / 63, 0.42
 
 The repeaters are BUFx4 every 100 um: their edge is 57 ps on M7 and 72 ps on
-M5, their delay per um is within 3% of the best of the table on either layer,
-and BUFx4 is the smallest cell that holds that edge. A row of the spine is
+M5, at the cure's limit on the slower layer, their delay per um is within 4%
+(M5) and 10% (M7) of BUFx4's longest stage in the table, and BUFx4 is the
+smallest cell that holds that edge. A row of the spine is
 108 um, so the farthest row (about 330 um) takes four stages. The repeater
 stage plans a trunk for every signal net with at most 12 loads, apart from
 clocks, test controls, ties and ports: the loads are grouped by slice row, a

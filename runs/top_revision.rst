@@ -5,8 +5,9 @@ Release 1.2 lays the top out again from the count snapshot ECO's netlist,
 with the floorplan by data flow, the repeater plan and the spare clusters of
 the specification (Top revision). The slice, the die, the pins and the grid
 are release 1.0's. The figures come from ``make signoff`` on a clean checkout
-of 6ff47f2 with an empty build (make signoff record, Release 1.2). Release 1.1's column is
-its routed ECO top (build of 7d076ba), measured by the same scripts.
+of 6ff47f2 with an empty build (make signoff record, Release 1.2). Release
+1.1's column is its routed ECO top (build of 7d076ba), measured by the same
+scripts.
 
 .. image:: tcf_revision_route.png
 
@@ -82,7 +83,7 @@ Results
 The long-wire figure of the target counted a tree as long only where a slice
 or an edge was at one end. The move puts the T0 to T1 and T2 to T3 buses
 between two registers of the spine, so the groups report now counts every
-tree over 100 um. By the released rule the revision shows 2,096, under the
+tree over 100 um. By the released rule the revision shows 2,117, under the
 target, because that rule leaves out 1,593 of the planned repeaters and the
 repair buffers beside them; it is not the figure that the target meant.
 
@@ -170,7 +171,8 @@ with the spares, design area with the macros).
      - setup +48.4, +26.5 and +25.3 ps at the final stage
      - draw 1
 
-The first sign-off timing of the kept layout failed hold by 0.7 ps on
+An earlier sign-off timing, on the layout with the slices' clock buffers,
+failed hold by 0.7 ps on
 ``scan_in[37]`` into ``u_sequencer.lanes[271]``. The port budgets count from
 the register nearest the mean arrival at one corner, and the ECO, with both
 corners loaded, had picked another. Its second pass, with the fast corner
@@ -210,8 +212,9 @@ buffers in SLVT, which lifts the top's share from 13.82% to 14.53%. A power
 recovery in the timing ECO (``repair_timing -recover_power`` with the setup
 target kept) was taken back by the tool both times, once as costing slack
 and once, held to threshold swaps, as saving no area. Flat setup is +10.48
-ps on the pixel inputs: their budget counts from the mean arrival over both
-levels, and T0's flip-flops take their clock early against it.
+ps on the pixel inputs into T0: their budget counts from the mean arrival over
+both levels, which the slices' own flip-flops, later than the top's, lift
+above T0's clock.
 
 DRC draws
 ---------
