@@ -262,3 +262,23 @@ file named.
      - 0 (router), drc PASS
      - 3,948 (own cells with spares)
      - make_signoff.rst
+   * - make signoff, clean checkout: release 1.2
+     - 6ff47f2
+     - SIGNOFF OPEN (28, goals pending); slice SIGNOFF PASS
+     - +39.6
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - make_signoff.rst
+   * - release run, top revision
+     - 6ff47f2
+     - SIGNOFF FAIL (29 passed; goals: cell area)
+     - +39.6
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - top_revision.rst

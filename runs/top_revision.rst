@@ -236,15 +236,24 @@ in the rules that stock blocks break too.
      - make signoff, seeds 1 to 4
      - 315 of 1,575 each
      - 0
-     - 312,794; 312,673; TOP_SEED2; 311,341; TOP_SEED4
+     - 312,794; 312,673; 314,693; 311,341; 312,776
    * - slice
      - make signoff, seeds 1 to 4
      - 36 of 150 each
      - 0
      - 10,715; 10,781; 10,960; 11,246; 10,877
 
-The stock markers of the top's first three draws fall in 1,189 different
-squares of 10 um, and those of the slice's five draws in 109 of its 150.
+The stock markers of the top's make signoff draw and seeds 1 and 3 fall in
+1,189 different squares of 10 um, and those of the slice's five draws in 109
+of its 150.
+
+Release run
+-----------
+
+The revision's release run (``--release``) on the make signoff's build took
+43 minutes and ended SIGNOFF FAIL with 29 checks passed, the record among them
+(20 of 20 figures within 2%): a release run takes no pending row, and goals
+failed on the cell area alone (3,948.2 um2 against 3,475.8).
 
 Unchecked
 ---------

@@ -67,7 +67,12 @@ SIGNOFF PASS for the slice (29 checks) and for the revised top every check
 but goals (28 passed), and every own check passed on the revision's layout,
 the floorplan check and the spare report with their self-tests among them.
 The revision's own goal on cell area is missed, stands in signoff/pending with
-its figure, and leaves its verdict SIGNOFF OPEN. RELEASE_RUN CI_RUN
+its figure, and leaves its verdict SIGNOFF OPEN. The revision's release run
+(`--release`) on that build passed 29 checks, the record among them, and
+failed on that goal alone, since a release run takes no pending row.
+CI (`make ci`, now with the revision placed, its floorplan check and its early
+sign-off) passed on a clean clone of ccaa864 in 17 minutes while the release
+run shared the machine.
 
 The revision's targets (doc/plan.rst, Top revision) met: sign-off setup and
 hold (+39.6 / +9.0 ps against +30 / +8), flat hold (+8.89 ps) and flat skew
