@@ -25,6 +25,7 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/revision.mk
+include flow/change.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command
