@@ -24,3 +24,37 @@ $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
 # tool-neutral name of the proof for the Makefile
 .PHONY: tcf_slice-equiv
 tcf_slice-equiv: tcf_slice-eqcheck
+
+# the metal-only change's final top against its patched RTL, the slices compared at their pins.
+# Two clocks, so the control rule is off; scan_en and test_mode are held at 0. The self-test runs
+# release 1.2's final top against the same RTL, which must differ.
+CHANGE_EQCHECK_DIR = $(CHANGE_DIR)/eqcheck
+scan_out_off = perl -0pe 's/^(module\s+\w+\s*\([^;]*?)\s*\bscan_out\b\s*,/$$1/m or s/^(module\s+\w+\s*\([^;]*?),\s*\bscan_out\b\s*\)/$$1)/m; s/^(\s*)output\s+(\[\d+:\d+\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m'
+
+# $(call change_eqcheck_run,FOLDER,NETLIST)
+define change_eqcheck_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top tcf $(addprefix --lib ,$(EQCHECK_LIBS)) --blackbox tcf_slice --remove-port scan_out \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(CHANGE_FILES)
+	$(scan_out_off) $(2) > $(1)/in/net.v
+	cp -r $(CHANGE_DIR)/synth/stages $(1)/in/stages
+	sed -e 's|@TOP@|tcf|g' -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	    -e 's|^clock: \[clk\]|clock: [clk, apb_clk]\ncontrol_rule: off|' -e 's|constants: {scan_en: 0}|constants: {scan_en: 0, test_mode: 0}|' \
+	    tools/eqcheck.yaml > $(1)/job.yaml
+endef
+
+.PHONY: change-eqcheck change-eqcheck-selftest change-equiv change-equiv-selftest
+change-eqcheck: change-final change-synth
+	$(call change_eqcheck_run,$(CHANGE_EQCHECK_DIR),$(CHANGE_DIR)/final/tcf.v)
+	cd $$(realpath $(CHANGE_EQCHECK_DIR)) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep 'Verdict' run.log; exit $$status
+
+change-eqcheck-selftest: change-synth revision-final
+	$(call change_eqcheck_run,$(CHANGE_EQCHECK_DIR)_selftest,$(REVISION_DIR)/final/tcf.v)
+	cd $$(realpath $(CHANGE_EQCHECK_DIR)_selftest) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep 'Verdict' run.log; [ $$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' run.log
+
+# tool-neutral names of the proofs for the Makefile
+change-equiv: change-eqcheck
+change-equiv-selftest: change-eqcheck-selftest

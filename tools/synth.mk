@@ -13,3 +13,8 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 .PHONY: eco-synth
 eco-synth: eco-source
 	$(call stage_run,$(ECO_DIR)/synth/stamp,$(ECO_SOURCE)/stamp tools/synth.tcl flow/cells.tcl constraints/tcf.sdc,$(ECO_DIR)/synth/tcf.v,taskset -c $(SLICE_CPUS) gatesyn tools/synth.tcl tcf $(ECO_DIR)/synth constraints/tcf.sdc $(ECO_FILES) 2>&1 | tee $(ECO_DIR)/synth/log)
+
+# the metal-only change's patched RTL, synthesized as the released top was, for its proofs
+.PHONY: change-synth
+change-synth: change-source
+	$(call stage_run,$(CHANGE_DIR)/synth/stamp,$(CHANGE_SOURCE)/stamp tools/synth.tcl flow/cells.tcl constraints/tcf.sdc,$(CHANGE_DIR)/synth/tcf.v,taskset -c $(SLICE_CPUS) gatesyn tools/synth.tcl tcf $(CHANGE_DIR)/synth constraints/tcf.sdc $(CHANGE_FILES) 2>&1 | tee $(CHANGE_DIR)/synth/log)
