@@ -15,8 +15,7 @@ gds = "$build/change/miss_read_clear/final/tcf.gds"
 [frozen]
 start = "$build/tcf_revision/final/tcf.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0", "M1",
-    "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # a metal-only change: spare cells take the new gates, and no cell is added, removed, resized or moved
 [[goal]]
