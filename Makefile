@@ -5,9 +5,10 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-# the release that make signoff and make handoff build: 1.2 (the top revision, flow/revision.mk),
-# 1.1 (the count snapshot ECO on the released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
-RELEASE ?= 1.2
+# the release that make signoff and make handoff build: 1.3 (the metal-only change on the top
+# revision, flow/change.mk), 1.2 (the top revision, flow/revision.mk), 1.1 (the count snapshot ECO
+# on the released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 ECO :=
 else

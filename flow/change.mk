@@ -16,8 +16,8 @@ change-source:
 	    done; })
 
 # the change's stages on release 1.2's routed top, each saving its own database: the pin
-# connections, the changed nets routed on the change's layers alone and spliced in, and the
-# released final stage
+# connections, the changed nets routed on the change's layers alone in a scratch session and their
+# wiring copied into the patched database, and the released final stage
 CHANGE_LAYERS := M2-M3
 CHANGE_START := $(REVISION_DIR)/final
 change_run = STAGE_DIR=$(CHANGE_DIR)/$(1) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) START_DATABASE=$(CHANGE_START)/tcf.odb \
@@ -25,7 +25,7 @@ change_run = STAGE_DIR=$(CHANGE_DIR)/$(1) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THR
 
 CHANGE_COMMON := $(TOP_COMMON) $(VIEW_FILES) flow/change.mk
 CHANGE_INPUTS_patch := $(CHANGE_START)/stamp flow/change/patch.tcl
-CHANGE_INPUTS_route := $(CHANGE_DIR)/patch/stamp flow/change/route.tcl flow/change/import.tcl scripts/splice_routes.py
+CHANGE_INPUTS_route := $(CHANGE_DIR)/patch/stamp flow/change/route.tcl flow/change/import.tcl scripts/extract_routes.py
 CHANGE_INPUTS_final := $(CHANGE_DIR)/route/stamp flow/top/final.tcl flow/top/corners.tcl constraints/tcf.sdc \
     $(VIEW_DIR)/tcf_slice_tt.lib $(VIEW_DIR)/tcf_slice_ff.lib
 
@@ -37,8 +37,8 @@ change-patch: revision-final
 change-route: change-patch
 	$(call stage_run,$(CHANGE_DIR)/route/stamp,$(CHANGE_INPUTS_route) $(CHANGE_COMMON),$(CHANGE_DIR)/route/tcf.odb,\
 	    $(call change_run,route,flow/change/route.tcl,log) > /dev/null && \
-	    python3 scripts/splice_routes.py --patched $(CHANGE_DIR)/patch/tcf.def --scratch $(CHANGE_DIR)/route/scratch.def \
-	        --nets $(CHANGE_DIR)/patch/touched.txt --out $(CHANGE_DIR)/route/tcf_spliced.def && \
+	    python3 scripts/extract_routes.py --layout $(CHANGE_DIR)/route/scratch.def --nets $(CHANGE_DIR)/patch/touched.txt \
+	        --out $(CHANGE_DIR)/route/routes.txt && \
 	    $(call change_run,route,flow/change/import.tcl,import.log))
 
 change-final: change-route

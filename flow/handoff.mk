@@ -53,17 +53,20 @@ $(foreach level,tcf_slice tcf,$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode
 .PHONY: handoff-sdc
 handoff-sdc: $(foreach level,tcf_slice tcf,$(addprefix $(level)-sdc-,$(HANDOFF_MODES)))
 
-# every file as the SoC takes it, the IR report from its own target. Release 1.2's top files come
-# from the revision's layout (flow/revision.mk), 1.1's from the ECO's (flow/eco.mk), and ECO=
-# gives release 1.0's.
+# every file as the SoC takes it, the IR report from its own target. Release 1.3's top files come
+# from the metal-only change (flow/change.mk), 1.2's from the revision's layout (flow/revision.mk),
+# 1.1's from the ECO's (flow/eco.mk), and ECO= gives release 1.0's.
 ifeq ($(ECO),)
 handoff: handoff-views
 else ifeq ($(RELEASE),1.1)
 handoff:
 	$(MAKE) handoff-views $(ECO_VARS)
-else
+else ifeq ($(RELEASE),1.2)
 handoff:
 	$(MAKE) handoff-views $(REVISION_VARS)
+else
+handoff:
+	$(MAKE) handoff-views $(CHANGE_VARS)
 endif
 
 HANDOFF_SLICE_VIEWS := $(addprefix $(HANDOFF_DIR)/,tcf_slice.lef tcf_slice_ss.lib tcf_slice_tt.lib tcf_slice_ff.lib)

@@ -76,14 +76,22 @@ signoff_level() {
         && signoff_figures "$1"
 }
 
-# release 1.2 lays the ECO's netlist out anew (the top revision); 1.1 patches the released top
-# by the ECO, and 1.0 is the released top alone
-release=${RELEASE:-1.2}
+# release 1.3 changes release 1.2's routed top in metal alone; 1.2 lays the ECO's netlist out
+# anew (the top revision); 1.1 patches the released top by the ECO, and 1.0 is the released top
+# alone
+release=${RELEASE:-1.3}
 [ -n "$ECO" ] || release=1.0
 echo "release $release" > "$LOG_DIR/release.txt"
 
 checks=
-if [ "$release" = 1.2 ]; then
+if [ "$release" = 1.3 ]; then
+    step layout 'wrote .*/tcf\.gds|miss_read_clear/final/gds\.stamp: inputs unchanged' \
+        $MAKE tcf_slice-gds tcf_slice-handoff revision-gds change-gds
+    step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
+    # the frozen check's M1 item stands in signoff/pending, which leaves the verdict open
+    step signoff_tcf_miss_read_clear '^(PASS|OPEN):' signoff_level tcf_miss_read_clear
+    checks=change-
+elif [ "$release" = 1.2 ]; then
     step layout 'wrote .*/tcf\.gds|tcf_revision/final/gds\.stamp: inputs unchanged' \
         $MAKE tcf_slice-gds tcf_slice-handoff revision-gds
     step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
@@ -115,6 +123,16 @@ if [ "$release" = 1.2 ]; then
     step repair-groups figure_repair_groups $MAKE revision-groups
     step spares '^spares: pass' $MAKE revision-spares
     step top-power '^workload' $MAKE revision-top-power
+fi
+if [ "$release" = 1.3 ]; then
+    step equiv '^change equivalence: pass' $MAKE change-equiv
+    step equiv-selftest '^change equivalence self-test: pass' $MAKE change-equiv-selftest
+    step masks '^mask diff: pass' $MAKE change-masks
+    step masks-selftest '^masks self-test: pass' $MAKE change-masks-selftest
+    step spares '^spare use: pass' $MAKE change-spares
+    step spares-selftest '^spare use self-test: pass' $MAKE change-spares-selftest
+    step read-clear-netlist '^read-clear netlist: pass' $MAKE change-read-clear-netlist
+    step top-power '^workload' $MAKE change-top-power
 fi
 step handoff 'files in' bash -c "$MAKE handoff && echo \"\$(ls $BUILD/handoff | wc -l) files in $BUILD/handoff\""
 finish PASS

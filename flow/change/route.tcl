@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. top load.tcl]
 
 # A scratch session: every net that the change leaves alone is made special, with its shapes as
 # special wires, so that the router treats them as fixed and routes the changed nets around
-# them. The changed nets' wires are then spliced into the patched layout outside this session.
+# them. The changed nets' wires are then copied into the patched database by the import step.
 load_libraries
 read_db [file join $stage_dir .. patch tcf.odb]
 set block [ord::get_db_block]
