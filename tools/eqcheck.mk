@@ -49,11 +49,13 @@ change-eqcheck: change-final change-synth
 	$(call change_eqcheck_run,$(CHANGE_EQCHECK_DIR),$(CHANGE_DIR)/final/tcf.v)
 	cd $$(realpath $(CHANGE_EQCHECK_DIR)) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep 'Verdict' run.log; exit $$status
+	@echo "change equivalence: pass"
 
 change-eqcheck-selftest: change-synth revision-final
 	$(call change_eqcheck_run,$(CHANGE_EQCHECK_DIR)_selftest,$(REVISION_DIR)/final/tcf.v)
 	cd $$(realpath $(CHANGE_EQCHECK_DIR)_selftest) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep 'Verdict' run.log; [ $$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' run.log
+	@echo "change equivalence self-test: pass"
 
 # tool-neutral names of the proofs for the Makefile
 change-equiv: change-eqcheck
