@@ -40,6 +40,8 @@ ci-function:
 	signoff run signoff/tcf_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
 	$(MAKE) eco-source
 	signoff run signoff/tcf_$(ECO_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_$(ECO_NAME)
+	$(MAKE) change-source
+	signoff run signoff/tcf_$(CHANGE_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_$(CHANGE_NAME)
 
 ci-flow:
 	$(MAKE) tcf_slice-gate

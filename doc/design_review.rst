@@ -298,3 +298,74 @@ and sign-off configuration (specification, Top revision).
        share is shown apart.
      - ``make revision-top-power`` (the top's own power at the workload and
        in the idle window, with the spares' instance powers summed apart)
+
+Metal-only change (release 1.3)
+--------------------------------
+
+The plan of the metal-only change was reviewed in the same way, against the
+specification, release 1.2's layout and its run records, before the work
+started. Its runs are those of the change's layout, bench and sign-off
+configuration (specification, Metal-only change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The plan froze M1 and the supply layers and then "every other layer
+       that the change leaves unchanged", which is known only after the
+       route. A reconnection from the north cluster to logic 80 um away
+       climbs to M4 and M5 beside the planned repeaters; V3 to M5 then drop
+       out of the list, the frozen check passes, and the change costs eight
+       masks where four would do.
+     - serious
+     - The layers that the change may use are fixed before the route: V1, M2,
+       V2 and M3. Every other layer is in the frozen table from the start, and
+       the number of changed masks (at most four) is a target.
+     - sign-off ``frozen`` with the fixed list; ``make change-masks`` (an XOR
+       of every layer of the two GDS files) and its self-test, which adds one
+       M4 shape
+   * - 29
+     - "No worse than release 1.2 by more than 1 ps" accepts a flat hold of
+       +7.89 ps, under the +8 ps that the top is held to, and release 1.2's
+       flat setup (+10.48 ps) already misses its own +15 ps.
+     - moderate
+     - Flat hold at least +8 ps, flat setup at least +10 ps and skew at most
+       50 ps on the change's layout; the +15 ps stays listed as missed by the
+       base.
+     - ``make change-flat-timing``
+   * - 30
+     - The plan put the class counters at the south end, while release 1.2
+       placed them at the north end and ``miss_count`` lives in the APB
+       register block. A bit 0 gate taken from the wrong cluster puts two
+       unbuffered legs of about 380 um, driven by x1 cells, into a 943 ps
+       path, and moving the sinks of a buffered net to a new driver drops the
+       repair buffers that carried it.
+     - serious
+     - ``miss_count``, the read decode and the read-data register are found
+       by query in release 1.2's database before the spares are chosen, the
+       spares come from the nearest cluster, and a buffered net whose source
+       changes keeps its tree behind its moved root.
+     - ``make change-spares`` (each taken spare's distance to the cells on its
+       nets) and its self-test; sign-off ``slack`` and ``electrical`` on the
+       change's layout
+   * - 31
+     - "A miss at that edge makes the new count 1" ties the outcome to an
+       internal ``clk`` edge that moves by a cycle with the synchroniser
+       phase, so a bench that predicts the exact value fails one of the RTL
+       and netlist runs, and one that tolerates it without a sum check cannot
+       catch a lost miss. An APB reset during a read has the same problem.
+     - serious
+     - The interface states that every miss is counted exactly once, in the
+       value of the served read or in the count after it, with the order free
+       within a stated window. The bench checks that the returned values plus
+       the final count equal the misses that it caused, allowing for the one
+       read that an APB reset drops after the ``clk`` side served it.
+     - the change's bench runs on the RTL (sign-off ``bench``) and on the
+       final netlists (``make change-read-clear-netlist``, sign-off
+       ``gatesim``); doc/testplan.rst, Metal-only change

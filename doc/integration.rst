@@ -2,10 +2,12 @@ Integration notes
 =================
 
 The filter is delivered as one hard macro ``tcf`` that contains eight copies of
-the hardened slice ``tcf_slice``. This page describes release 1.2, a new
-layout of the top with the function of release 1.1 (the count snapshot) and
-the slice of release 1.0, which holds spare cells for metal-only changes
-(`Changes since release 1.1`_, `Spare cells`_). It sits between the depth engine, which abuts
+the hardened slice ``tcf_slice``. This page describes release 1.3, a change of
+release 1.2's top in metal alone, in which a read of ``RESEND_MISS`` clears it
+(`Changes since release 1.2`_). Release 1.2 laid out the top again with the
+function of release 1.1 (the count snapshot) and the slice of release 1.0, and
+holds spare cells for metal-only changes (`Changes since release 1.1`_,
+`Spare cells`_). It sits between the depth engine, which abuts
 its north edge, and the packer, one channel south of it. The ports,
 registers and reset behaviour are given in the interface specification; this
 page covers what the SoC must provide.
@@ -278,6 +280,28 @@ flip-flop that an ECO takes keeps its place in the chain, so the chains keep
 their lengths. The whole 1.1 change, with the repair buffers that its layout
 needed, maps onto the north cluster alone, 93 of its cells by small rebuilds
 (the top revision's run record); it leaves 57 spares of that cluster.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 changes release 1.2's top in four masks, V1, M2, V2 and M3. Every
+cell, its place and size, the fill, the clock tree, the pins and every other
+layer are release 1.2's, and the slice and its views are release 1.0's. The
+function changes in one register: a read of ``RESEND_MISS`` that ends without
+an error returns the count and clears it, and a write to it is ignored with no
+error. ``ID`` reads 0x5443_4603. The scan chains are unchanged.
+
+A driver must clear the count by reading it, and must add the returned values
+up. A driver written for 1.2 that reads the count and then writes to clear it
+keeps working, but its write now clears nothing, and its read has already
+cleared the count. Software tells the releases apart by ``ID``. A read that an
+APB reset cuts short after the ``clk`` side has served it loses its count
+(interface specification, Requests that meet).
+
+Four spares of the north cluster take the change: two INVx1, one AO32x1 and
+one OR2x2, at most 44 um from the cells that they meet. The north cluster
+keeps 773 spares and the south cluster all 777 (``make change-spares`` lists
+them).
 
 Changes since release 1.1
 -------------------------

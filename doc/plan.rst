@@ -811,3 +811,122 @@ times one corner at a time, and the port budgets count from the register
 nearest the mean arrival at that corner, so the second pass mends hold again
 with the fast corner alone. Only the new and resized cells move, and their
 nets are routed again.
+
+Metal-only change
+-----------------
+
+Release 1.3 changes the register interface of release 1.2 in metal alone, as
+the chip would take it once its base masks are made. It starts from release
+1.2's routed top as make rebuilds it, and the slice and its views are
+release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.2
+     - release 1.3
+   * - ``RESEND_MISS`` (0x010)
+     - a write clears it; a clear wins over a miss at the same edge
+     - a read that the ``clk`` side serves without an error returns the count
+       and clears it at that edge, and a miss at that edge makes the new count
+       1; a write is ignored, as at any other read-only register
+   * - ``ID`` (0x000)
+     - 0x5443_4602
+     - 0x5443_4603
+
+With a clearing write, the misses that arrive between software's read and its
+write are lost. The read now returns and clears in one step over the
+handshake. The interface specification (Registers, Requests that meet) gives
+the rule that the ports show.
+
+Patch
+~~~~~
+
+The patched RTL changes the clear term of ``miss_count`` from the write decode
+to the read decode (``take``, ``mapped``, not ``held_write``, word 4), the value
+of bit 0 on a clear to ``resend_miss``, and bit 0 of the read value at word 0
+to 1. In release 1.2's database the APB register block lies at x 145 to
+150 um, y 375 to 402 um, and the north spare cluster 5 to 40 um east of it
+(x 155 to 191 um, y 345 to 420 um), so the spares come from the north cluster.
+The layout script (``flow/change/patch.tcl``) finds each cell from the
+registers by query and only reconnects pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - release 1.2's cells
+     - spare taken
+     - connections
+   * - clear on a read
+     - the AND-OR of the clear term (``held_write`` and ``take`` and
+       ``mapped`` and word 4, or core reset)
+     - INVx1
+     - input on ``held_write``'s inverter, output to the clear term's
+       ``held_write`` input
+   * - bit 0 on a clear
+     - the AND-OR of bit 0's next state
+     - AO32x1
+     - (clear or reset) and not reset and ``resend_miss``, or the old next
+       state on both B inputs; output to ``miss_count[0]``'s D
+   * - ``ID`` bit 0
+     - the OR4 of bit 0's read value and the word 0 read decode
+     - INVx1 and OR2x2
+     - the inverter restores the word 0 read decode from its inverted net,
+       and the OR2 joins it to one input of the OR4
+
+Each net whose pins change loses its wires and is routed again, so the script
+takes only nets that are wired on M1 to M3. That is why ``held_write`` comes
+through a spare inverter (its flip-flop's own net climbs to M5), why the word
+0 decode is taken from its inverted net (the true one reaches M4), and why a
+spare whose tie net reaches M4 or above is passed over, which puts the OR2 at
+35 um. Both B inputs of the AO32 take the old next state, since a free tie
+cell with no connection counts as added once it drives a net. No net that
+repair buffered changes its source: the clear term keeps its gate, so its
+inverter and the buffer behind it still carry it to the sixteen bits.
+
+Route
+~~~~~
+
+The changed nets are routed on M2 and M3 alone in a scratch session of the
+patched database, in which every other net is made special with its shapes as
+special wires, so that the router neither moves nor reroutes them. The
+changed nets' wiring is then written into the patched database itself; a
+database read back from DEF extracts each via as a resistor of its own and
+gives other timing with nothing changed. The change routes with no violation
+and needs no hold buffer. Sign-off's frozen table lists every layer but V1,
+M2, V2 and M3 from the start. The frozen check counts a VIA12 as a shape of M1,
+so each pin that the change connects shows as an M1 change, although the
+via's M1 enclosure (0.018 by 0.022 um) lies on the cell's own pin. The
+changed masks are therefore counted by an XOR of every layer of the two GDS
+files (``make change-masks``).
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - cells added, removed, resized, moved (sign-off frozen)
+     - 0
+   * - ports, pins, pin order, outline, placement, base layers, clock tree
+     - unchanged
+   * - changed masks
+     - at most four (V1, M2, V2, M3)
+   * - spare cells taken
+     - at most 30
+   * - nets routed again
+     - at most 200
+   * - sign-off setup and hold at the top
+     - at least +30 and +8 ps
+   * - flat setup, hold and skew
+     - at least +10 and +8 ps, at most 50 ps
+   * - the top's own standard-cell power at the workload (TT)
+     - within 0.1 mW of release 1.2's 19.90 mW
+
+Release 1.2's own missed targets (cell area, cells, long-wire buffers, power,
+SLVT share, flat setup of +15 ps) stay as the base's, since a metal-only
+change does not touch them.

@@ -117,3 +117,11 @@ change-spares-selftest: change-final
 	@mkdir -p $(CHANGE_DIR)/spares
 	python3 scripts/spare_use_selftest.py --def $(CHANGE_DIR)/final/tcf.def --folder $(CHANGE_DIR)/spares -- $(SPARE_USE)
 	@echo "spare use self-test: pass"
+
+# the changed nets and the taken spares over the APB block and the north cluster
+CHANGE_MAP_WINDOW ?= 138 366 192 406
+.PHONY: change-map
+change-map: change-final
+	python3 scripts/change_map.py --def $(CHANGE_DIR)/final/tcf.def --nets $(CHANGE_DIR)/patch/touched.txt \
+	    --spares $(CHANGE_DIR)/patch/spares.txt $(addprefix --lef ,$(ECO_LEFS)) --window $(CHANGE_MAP_WINDOW) \
+	    --pixels-per-um 14 --out $(CHANGE_DIR)/change_map.png
