@@ -55,18 +55,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,miss_full",
       "+test=resend,resend_held,snapshot_full",
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=frames,snapshot_resend",
       "+test=counters,snapshot_latch",
       "+test=reset_core",
-      "+test=reset_apb,snapshot_resets",
+      "+test=reset_apb,snapshot_resets,miss_resets",
       "+test=reset_random,reset_both,reset_min,reset_cycles +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=apb,snapshot_readers",
+      "+test=apb,snapshot_readers,miss_write,miss_error,id",
       "+test=bist,bist_columns +watchdog_ns=800000",
-      "+test=idle,update_wrap"
+      "+test=idle,update_wrap,miss_steady,miss_phase"
     ]
   },
   "spec": "doc/plan.rst",

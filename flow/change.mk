@@ -125,3 +125,10 @@ change-map: change-final
 	python3 scripts/change_map.py --def $(CHANGE_DIR)/final/tcf.def --nets $(CHANGE_DIR)/patch/touched.txt \
 	    --spares $(CHANGE_DIR)/patch/spares.txt $(addprefix --lef ,$(ECO_LEFS)) --window $(CHANGE_MAP_WINDOW) \
 	    --pixels-per-um 14 --out $(CHANGE_DIR)/change_map.png
+
+# the change's new bench runs on its final netlists
+CHANGE_NETLIST_TESTS := id,miss_write,miss_error,miss_steady,miss_phase,miss_resets
+.PHONY: change-read-clear-netlist
+change-read-clear-netlist: change-final change-source
+	$(MAKE) bench-netlist NETLIST_TESTS=$(CHANGE_NETLIST_TESTS) $(CHANGE_VARS)
+	@echo "read-clear netlist: pass"

@@ -184,3 +184,13 @@ ir-report-selftest: $(IR_TOP_RUNS) $(IR_SLICE_RUNS)
 	    --slice u_slice0 --workload selftest --out $(IR_REPORT_DIR)/selftest.rst 2> $(IR_REPORT_DIR)/missing.err
 	cat $(IR_REPORT_DIR)/missing.err
 	grep -q 'missing' $(IR_REPORT_DIR)/missing.err
+
+# chosen bench runs on the final netlists, from X and without timing checks
+NETLIST_TESTS ?= apb
+NETLIST_DIR = $(CHECKS_DIR)/bench_netlist
+.PHONY: bench-netlist
+bench-netlist: $(CHECKS_DIR)/netlist.f
+	@mkdir -p $(NETLIST_DIR)
+	@taskset -c $(CHECK_CPUS) $(call sim_netlist,tcf_tb,$<,+test=$(NETLIST_TESTS) $(TB_PERIOD)) > $(NETLIST_DIR)/run.log 2>&1; \
+	status=$$?; grep -e '^BENCH' $(NETLIST_DIR)/run.log | tail -n 3; \
+	[ $$status -eq 0 ] && $(call bench_verdict,$(NETLIST_DIR)/run.log)
