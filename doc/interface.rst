@@ -139,8 +139,9 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
    * - 0x000
      - ``ID``
      - RO
-     - 0x5443_4602
-     - identification (0x5443_4601 in release 1.0)
+     - 0x5443_4603
+     - identification (0x5443_4601 in release 1.0, 0x5443_4602 in releases
+       1.1 and 1.2)
    * - 0x004
      - ``CTRL``
      - RW
@@ -161,10 +162,10 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
        (reset 20)
    * - 0x010
      - ``RESEND_MISS``
-     - RO, write clears
+     - RO, read clears
      - 0
      - [15:0] resends whose original had left the window, saturating at
-       0xFFFF
+       0xFFFF, since the last read that returned it
    * - 0x014
      - ``FRAME_STATUS``
      - RO
@@ -196,9 +197,25 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
      - 0
      - bit 4k+b: macro of bank b in slice k failed the last BIST run
 
-A write to a read-only register other than ``RESEND_MISS`` is ignored and ends
-without an error. An access to any other address, or with ``apb_paddr[1:0]``
-not zero, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
+A write to a read-only register is ignored and ends without an error. An
+access to any other address, or with ``apb_paddr[1:0]`` not zero, ends with
+``apb_pslverr`` and has no effect; a read then returns 0.
+
+A read of ``RESEND_MISS`` that the ``clk`` side serves without an error
+returns the count and clears it at the serving edge. A miss counted at that
+edge starts the new count at 1, and a saturated count (0xFFFF) is returned and
+cleared like any other. A read that ends with ``apb_pslverr`` (a misaligned
+address, or a core reset in flight) clears nothing. Every miss is counted
+exactly once, either in the value of a served read or in the count after it.
+The serving edge is not visible at the ports, so the order of a read and a
+miss is fixed only outside a window. With the filter running (``flt_ready``
+high, no ``CTRL.hold`` and no BIST), a resend that misses and is accepted at
+or before the fourth ``clk`` edge after ``apb_penable`` rises is in the read's
+value, one accepted at the seventh edge or later stays in the count, and one
+accepted at the fifth or sixth edge may be in either. A synchroniser that
+resolves one edge late widens the window to the fifth to seventh edge. Under
+backpressure a miss can reach the counter any time after its resend is
+accepted. Software sums the values that it reads.
 
 Class counts
 ------------
@@ -298,8 +315,20 @@ Requests that meet
      - each ``FRAME_STATUS`` read replaces the snapshot; a reader whose count
        reads follow another reader's ``FRAME_STATUS`` read sees that read's
        update number
-   * - a write to ``RESEND_MISS`` and a resend miss at the same edge
-     - the counter is cleared; that miss is not counted
+   * - a read of ``RESEND_MISS`` and a resend miss at the serving edge
+     - the read returns the count from before that edge and the new count is
+       1; at the ports this is the window of `Registers`_, within which the
+       order is free
+   * - a write to ``RESEND_MISS`` and a resend miss
+     - the write is ignored; the miss is counted
+   * - an APB reset during a read of ``RESEND_MISS``
+     - if the ``clk`` side served the read before the reset reached it, the
+       count from before the serving edge is lost and the count goes on from
+       there; otherwise the count is kept. Which of the two happened is not
+       visible at the ports
+   * - a core reset during a read of ``RESEND_MISS``
+     - the read ends with ``apb_pslverr`` and data 0, or returns the count if
+       it was served before the reset; the reset clears the count
    * - a write of 1 to ``CTRL.bist_start`` while BIST runs
      - ignored
    * - BIST requested while beats are offered or in flight
@@ -414,6 +443,15 @@ output is registered at the slice edge.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - the slice's scan chains
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 changes ``RESEND_MISS`` from a register that a write clears to one
+that a read clears, and ``ID`` reads 0x5443_4603. A driver that reads the
+count and then writes to clear it keeps the count that it read, but misses
+nothing: the write is ignored, and the read has already cleared it. Ports,
+streams and the other registers are unchanged.
 
 Changes since release 1.0
 -------------------------

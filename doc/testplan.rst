@@ -570,3 +570,103 @@ checks of the revision are these:
      -
 
 The floorplan check and its self-test also run in CI on the placed top.
+
+Metal-only change
+-----------------
+
+Release 1.3 changes ``RESEND_MISS`` and ``ID`` (interface specification,
+Registers). The bench change is a patch on the locked bench and the count
+snapshot's bench patch. It changes only the expectations that the
+specification moves: every read of ``RESEND_MISS``, those of the existing
+stream and snapshot checks included, moves the model's clear point to the
+read's serving edge, and a write to it is expected to be ignored. A read whose
+miss lies in the order-free window (``MISS_WINDOW``, the fifth and sixth
+``clk`` edge after ``apb_penable`` rises) is not predicted exactly; the sum
+check holds instead: the returned values plus the misses lost at 0xFFFF equal
+the model's misses since the core reset, less what one read cut by an APB
+reset may drop. That bound is the model's count four ``clk`` edges after the
+bench sees the cut, since the ``clk`` side can still serve the read up to the
+third edge after ``apb_rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``miss_steady``
+     - 800 misses, one every other beat with random gaps, under back-to-back
+       reads (at least 25): each read against the states of its access, the
+       window and the sum
+   * - ``miss_phase``
+     - one miss a read, moved one ``clk`` cycle a step from 9 before to 18
+       after ``apb_penable`` rises, alone and inside a stream, six passes: the
+       exact value outside the window, value plus the next read equal to 1,
+       and both outcomes seen inside the window
+   * - ``miss_write``
+     - three writes to 0x010 end without an error and leave the count; the
+       next read returns it and the one after it returns 0
+   * - ``miss_error``
+     - reads and writes at 0x011, 0x012, 0x013, 0x410, 0x810, 0xC10 and 0x028
+       end with ``apb_pslverr``; the count is returned whole afterwards
+   * - ``miss_resets``
+     - a core reset swept over a read (an error with data 0, or the count
+       returned), then 0 after the release and 2 after two misses; an APB
+       reset swept over a read one ``clk`` period a step (the count kept,
+       dropped or returned, in that order), and one cut during misses, each
+       followed by the sum check
+   * - ``id``
+     - ``ID`` reads 0x5443_4603
+   * - ``miss_full``
+     - 65,540 misses: the read returns 0xFFFF, the next read 0, five misses
+       counted as lost, then three more and the sum check
+
+The runs join the design file's existing entries, since sign-off takes at
+most twelve. Each fails on release 1.2's RTL, and a scratch copy of the APB
+block with five faults of its own (no ``mapped`` term in the read clear, the
+miss at the serving edge lost or counted twice, a saturated count not
+cleared, a write that also clears) fails the runs named for each. The
+sign-off mutants on the change's RTL caught 29 of 30 and 18 of 20. None fell
+in the changed lines, and the three survivors lie in the slice's RTL
+(``fetch_valid`` of slice 1, ``writing_back[3]`` and a bank's ``write[0]``
+stuck at 1), where no port shows them with eight lanes.
+
+The change's own checks on its layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - seen to fail
+   * - ``make change-read-clear-netlist``
+     - ``id``, ``miss_write``, ``miss_error``, ``miss_steady``,
+       ``miss_phase`` and ``miss_resets`` on the final netlists of both
+       levels
+     - the same runs on release 1.2's final netlists fail (``ID`` reads
+       0x5443_4602, a write clears)
+   * - ``make change-equiv``
+     - the final top proved equal to the patched RTL, the slices compared at
+       their pins, ``scan_en`` and ``test_mode`` at 0
+     - its self-test proves release 1.2's final top against the same RTL and
+       passes only when that is not equal
+   * - ``make change-masks``
+     - the masks that differ from release 1.2's GDS, by an XOR of every layer,
+       are V1, M2, V2 and M3 at most
+     - its self-test adds one M4 rectangle to a copy of the change's GDS and
+       passes only when M4 is reported
+   * - ``make change-spares``
+     - each taken spare from the north cluster, with no input on a tie net
+       and no cell on its nets farther than 100 um, at most 30 taken; what
+       each cluster has left
+     - its self-test moves one taken spare into the south cluster and puts
+       another's input back on a tie net, and passes only when both fail
+   * - ``make change-CHECK``
+     - scan test (chains unchanged), four-state run, VT share, BIST on the
+       final netlists, idle power, top power, IR total and report, flat
+       timing
+     - as for release 1.0
+
+Not run with the new tests: the four-lane build, which the locked
+``make bench`` list cannot take, and any metastability case. The phase sweep
+gives the same table for seeds 1 to 4. A saturated read during traffic, or
+with a miss at its serving edge, is not tried.
