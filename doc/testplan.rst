@@ -626,9 +626,9 @@ block with five faults of its own (no ``mapped`` term in the read clear, the
 miss at the serving edge lost or counted twice, a saturated count not
 cleared, a write that also clears) fails the runs named for each. The
 sign-off mutants on the change's RTL caught 29 of 30 and 18 of 20. None fell
-in the changed lines, and the three survivors lie in the slice's RTL
-(``fetch_valid`` of slice 1, ``writing_back[3]`` and a bank's ``write[0]``
-stuck at 1), where no port shows them with eight lanes.
+in the changed lines. The three survivors (31, 99 and 104: ``fetch_valid``
+of slice 1, ``writing_back[3]`` and a bank's ``write[0]`` stuck at 1, in the
+slice's RTL) are those of release 1.2's sign-off.
 
 The change's own checks on its layout:
 
