@@ -58,7 +58,7 @@ change-image: change-final
 
 # the change's whole sign-off, after the slice's, which its levels check reads
 .PHONY: change-signoff
-change-signoff: change-gds
+change-signoff: change-gds change-synth
 	signoff run signoff/tcf_$(CHANGE_NAME).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tcf_$(CHANGE_NAME)
 
 # the own checks and the hand-off on the change's layout: the same targets as for the revision,

@@ -86,7 +86,7 @@ echo "release $release" > "$LOG_DIR/release.txt"
 checks=
 if [ "$release" = 1.3 ]; then
     step layout 'wrote .*/tcf\.gds|miss_read_clear/final/gds\.stamp: inputs unchanged' \
-        $MAKE tcf_slice-gds tcf_slice-handoff revision-gds change-gds
+        $MAKE tcf_slice-gds tcf_slice-handoff revision-gds change-gds change-synth
     step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
     # the frozen check's M1 item stands in signoff/pending, which leaves the verdict open
     step signoff_tcf_miss_read_clear '^(PASS|OPEN):' signoff_level tcf_miss_read_clear
