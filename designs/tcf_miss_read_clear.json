@@ -55,13 +55,13 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,miss_full",
+      "+test=workload",
       "+test=resend,resend_held,snapshot_full",
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=frames,snapshot_resend",
       "+test=counters,snapshot_latch",
-      "+test=reset_core",
+      "+test=reset_core,miss_full",
       "+test=reset_apb,snapshot_resets,miss_resets",
       "+test=reset_random,reset_both,reset_min,reset_cycles +verilator+rand+reset+2 +verilator+seed+1",
       "+test=apb,snapshot_readers,miss_write,miss_error,id",
