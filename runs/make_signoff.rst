@@ -199,3 +199,63 @@ The revision's sign-off passed 28 checks and left goals open (cell area
 long-wire figure of the repair-groups line counts the planned repeaters on
 trees over 100 um; with the 145 on shorter trees it is 5,332 (the top
 revision's run record).
+
+Release 1.3
+-----------
+
+``make signoff`` now builds release 1.3 by default: the slice, release 1.2's
+revised top and the metal-only change to GDS, the whole sign-off of the slice
+and of the change, every own check on the change's layout (with its
+equivalence proof, mask XOR, spare-use report and the new bench runs on the
+final netlists, each self-test among them, and the top's own power), and the
+hand-off. ``RELEASE=1.2``, ``RELEASE=1.1`` and ``RELEASE=1.0`` build the
+earlier releases. The change's verdict may be open, since the frozen check's
+M1 item stands in signoff/pending. It ran on fresh clones with an empty build/
+and an empty ``HOME``, with ``SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - outcome
+   * - c5a1f49
+     - stopped in the change's sign-off: ``macros`` found no patched sources,
+       which only the change's own targets had made; the layout step now
+       builds the change's sources and their synthesis
+   * - 3a02af2
+     - stopped by hand after the change's sign-off (OPEN, 29 passed) and seven
+       own checks had passed: the sign-off's power ran on the workload entry,
+       to which the bench patch had chained ``miss_full``, and gave 207.1 mW;
+       ``miss_full`` moved to the core reset entry
+   * - b6c99d6
+     - PASS after 76 minutes
+
+.. code-block:: text
+
+   layout: pass (3 min) wrote build/change/miss_read_clear/final/tcf.gds with 184 cells
+   signoff_tcf_slice: pass (11 min) PASS: setup +62.8 ps, hold +9.6 ps, skew +14.0 ps, ir 0.320%, power 23.3 mW
+   signoff_tcf_miss_read_clear: pass (43 min) OPEN: setup +39.8 ps, hold +9.0 ps, skew +37.2 ps, ir 1.172%, power 205.9 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 4.00% of all cells, top 14.53%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 9.3% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 1.864% against 3%
+   ir-report: pass (3 min) ir-report: pass, VDD 1.580%, VSS 1.422% (limit 3.0%)
+   flat-timing: pass (0 min) worst setup +10.48 ps, hold +8.89 ps, skew 38.6 ps
+   equiv: pass (0 min) change equivalence: pass
+   equiv-selftest: pass (0 min) change equivalence self-test: pass
+   masks: pass (0 min) mask diff: pass
+   masks-selftest: pass (1 min) masks self-test: pass
+   spares: pass (0 min) spare use: pass
+   spares-selftest: pass (0 min) spare use self-test: pass
+   read-clear-netlist: pass (0 min) read-clear netlist: pass
+   top-power: pass (0 min) workload       19.9023     0.1614            19.7409         1554
+   handoff: pass (7 min) 21 files in build/handoff
+   make signoff: PASS after 76 min
+
+The change's sign-off passed 29 checks and left frozen open on its M1 item
+(signoff/pending). The slice's figures equal release 1.0's. The hand-off's
+slice LEF, Liberty, netlist, SPEF and SDC are byte for byte release 1.2's, and
+its slice GDS differs only in the records' dates (``strmcmp`` and ``strmxor``
+find no difference).

@@ -282,3 +282,33 @@ file named.
      - 0 (router), drc PASS
      - 3,948 (own cells with spares)
      - top_revision.rst
+   * - metal-only change, sign-off without the bench
+     - 1b06db3
+     - SIGNOFF FAIL (23 passed; frozen: M1, goals: no bench figures)
+     - +39.8
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - eco_miss_read_clear.rst
+   * - make signoff, clean checkout: release 1.3, stopped by hand
+     - 3a02af2
+     - SIGNOFF OPEN (29, frozen M1 pending); slice SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - make_signoff.rst
+   * - make signoff, clean checkout: release 1.3
+     - b6c99d6
+     - SIGNOFF OPEN (29, frozen M1 pending); slice SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - make_signoff.rst

@@ -35,6 +35,24 @@ tcf_count_snapshot,setup_slack_ns,0.038134
 tcf_count_snapshot,synth_cells,13864
 tcf_count_snapshot,timed_endpoints,31740
 tcf_count_snapshot,wire_length_um,345623
+tcf_miss_read_clear,bench_bist_macros,32
+tcf_miss_read_clear,bench_frame_cycles,1035
+tcf_miss_read_clear,bench_idle_end_ns,9155
+tcf_miss_read_clear,bench_idle_start_ns,3497
+tcf_miss_read_clear,bench_latency_cycles,11
+tcf_miss_read_clear,cell_area_um2,3948.18
+tcf_miss_read_clear,core_area_um2,153858
+tcf_miss_read_clear,die_area_um2,154232
+tcf_miss_read_clear,excepted_endpoints,930
+tcf_miss_read_clear,exceptions,14
+tcf_miss_read_clear,hold_slack_ns,0.008961
+tcf_miss_read_clear,max_delays_ns,0.943
+tcf_miss_read_clear,period_ns,0.943
+tcf_miss_read_clear,power_mw,205.872
+tcf_miss_read_clear,setup_slack_ns,0.039826
+tcf_miss_read_clear,synth_cells,13840
+tcf_miss_read_clear,timed_endpoints,32100
+tcf_miss_read_clear,wire_length_um,404858
 tcf_revision,bench_bist_macros,32
 tcf_revision,bench_frame_cycles,1035
 tcf_revision,bench_idle_end_ns,9155
