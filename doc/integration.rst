@@ -299,7 +299,7 @@ APB reset cuts short after the ``clk`` side has served it loses its count
 (interface specification, Requests that meet).
 
 Four spares of the north cluster take the change: two INVx1, one AO32x1 and
-one OR2x2, at most 44 um from the cells that they meet. The north cluster
+one OR2x2, at most 45 um from the cells that they meet. The north cluster
 keeps 773 spares and the south cluster all 777 (``make change-spares`` lists
 them).
 
