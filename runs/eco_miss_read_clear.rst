@@ -149,6 +149,15 @@ Before and after
      - 9.3%
      - 15%
 
+The release run (``--release``) on the same build passed 30 checks, the
+record (20 of 20) among them, and failed on the frozen check's M1 item alone,
+since a release run takes no pending row::
+
+    FAIL  frozen       22 of 23 items passed, 118 s
+            fail layer/M1: 12 changes: _09126_ (VIA12 new at 145.719 393.471), ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL tcf_miss_read_clear (not signed off): 30 passed; failed: frozen
+
 Attempts
 --------
 

@@ -312,3 +312,13 @@ file named.
      - 0 (router), drc PASS
      - 3,948 (own cells with spares)
      - make_signoff.rst
+   * - release run, metal-only change
+     - b6c99d6
+     - SIGNOFF FAIL (30 passed; frozen: M1)
+     - +39.8
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - eco_miss_read_clear.rst
