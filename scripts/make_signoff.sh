@@ -88,8 +88,7 @@ if [ "$release" = 1.3 ]; then
     step layout 'wrote .*/tcf\.gds|miss_read_clear/final/gds\.stamp: inputs unchanged' \
         $MAKE tcf_slice-gds tcf_slice-handoff revision-gds change-gds change-synth
     step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
-    # the frozen check's M1 item stands in signoff/pending, which leaves the verdict open
-    step signoff_tcf_miss_read_clear '^(PASS|OPEN):' signoff_level tcf_miss_read_clear
+    step signoff_tcf_miss_read_clear '^PASS:' signoff_level tcf_miss_read_clear
     checks=change-
 elif [ "$release" = 1.2 ]; then
     step layout 'wrote .*/tcf\.gds|tcf_revision/final/gds\.stamp: inputs unchanged' \
