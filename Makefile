@@ -6,7 +6,7 @@ BUILD ?= build
 THREADS ?= 8
 
 # the release that make signoff and make handoff build: 1.3 (the metal-only change on the top
-# revision, flow/change.mk), 1.2 (the top revision, flow/revision.mk), 1.1 (the count snapshot ECO
+# revision, flow/change.mk, signed off as release 1.3.1), 1.2 (the top revision, flow/revision.mk), 1.1 (the count snapshot ECO
 # on the released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
 RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
@@ -29,19 +29,35 @@ include flow/revision.mk
 include flow/change.mk
 include tb/checks.mk
 
-# continuous integration: the README's test command
+# continuous integration: the README's test command. Its independent parts run side by side in
+# five lanes, each a make of its own (scripts/ci_lanes.sh): the top's function checks, the
+# slice's, the ECO's bench, the change's bench, and the flow checks followed by the early
+# constraint checks, which read the slice's placement. The sign-off runs take 6, 4, 4, 4 and 2
+# cores, for about 15 in all while the benches run.
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
-	@echo "ci: 3 passed, 0 failed"
+CI_TOP_JOBS ?= 6
+CI_BENCH_JOBS ?= 4
+CI_EARLY_JOBS ?= 2
+CI_LANES := ci-function-top ci-function-slice ci-function-eco ci-function-change ci-early
+.PHONY: ci ci-function ci-flow ci-early $(CI_LANES)
+ci:
+	BUILD=$(BUILD) MAKE="$(MAKE)" scripts/ci_lanes.sh $(CI_LANES)
 
-ci-function:
-	signoff run signoff/tcf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf
-	signoff run signoff/tcf_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
+ci-function: ci-function-top ci-function-slice ci-function-eco ci-function-change
+
+ci-function-top:
+	signoff run signoff/tcf.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_tcf
+
+ci-function-slice:
+	signoff run signoff/tcf_slice.toml --only lock,design -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
+
+ci-function-eco:
 	$(MAKE) eco-source
-	signoff run signoff/tcf_$(ECO_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_$(ECO_NAME)
+	signoff run signoff/tcf_$(ECO_NAME).toml --only lock,design,bench -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_tcf_$(ECO_NAME)
+
+ci-function-change:
 	$(MAKE) change-source
-	signoff run signoff/tcf_$(CHANGE_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_tcf_$(CHANGE_NAME)
+	signoff run signoff/tcf_$(CHANGE_NAME).toml --only lock,design,bench -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_tcf_$(CHANGE_NAME)
 
 ci-flow:
 	$(MAKE) tcf_slice-gate
@@ -50,12 +66,12 @@ ci-flow:
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) gate-selftest
 
-ci-early:
-	signoff run signoff/tcf_slice.toml --early $(BUILD)/tcf_slice/detail_place/tcf_slice.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf_slice
+ci-early: ci-flow
+	signoff run signoff/tcf_slice.toml --early $(BUILD)/tcf_slice/detail_place/tcf_slice.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_slice
 	$(MAKE) tcf-synth tcf_slice-views
-	signoff run signoff/tcf.toml --early $(BUILD)/tcf/synth/tcf.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf
+	signoff run signoff/tcf.toml --early $(BUILD)/tcf/synth/tcf.v -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf
 	$(MAKE) revision-detail_place check-floorplan-revision-place check-floorplan-revision-selftest
-	signoff run signoff/tcf_revision.toml --early $(BUILD)/tcf_revision/detail_place/tcf.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tcf_revision
+	signoff run signoff/tcf_revision.toml --early $(BUILD)/tcf_revision/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_revision
 
 test: ci
 
