@@ -298,6 +298,13 @@ cleared the count. Software tells the releases apart by ``ID``. A read that an
 APB reset cuts short after the ``clk`` side has served it loses its count
 (interface specification, Requests that meet).
 
+The masks V1, M2, V2 and M3 change; M1 is unchanged. Sign-off's frozen check
+holds M1 and counts each VIA12 as an M1 item, so its exception list names the
+twelve nets of the change's via landings, each on a pin that the change
+connects or leaves; the via's M1 enclosure lies inside the cell's own M1 pin.
+The M1 mask is judged by an XOR of the M1 layer of the two GDS files
+(``make change-masks``), which finds no difference.
+
 Four spares of the north cluster take the change: two INVx1, one AO32x1 and
 one OR2x2, at most 45 um from the cells that they meet. The north cluster
 keeps 773 spares and the south cluster all 777 (``make change-spares`` lists

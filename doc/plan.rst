@@ -896,11 +896,16 @@ changed nets' wiring is then written into the patched database itself; a
 database read back from DEF extracts each via as a resistor of its own and
 gives other timing with nothing changed. The change routes with no violation
 and needs no hold buffer. Sign-off's frozen table lists every layer but V1,
-M2, V2 and M3 from the start. The frozen check counts a VIA12 as a shape of M1,
-so each pin that the change connects shows as an M1 change, although the
-via's M1 enclosure (0.018 by 0.022 um) lies on the cell's own pin. The
-changed masks are therefore counted by an XOR of every layer of the two GDS
-files (``make change-masks``).
+M2, V2 and M3 from the start. The frozen check counts the vias on a layer as
+that layer's items, so a VIA12 is an item of M1, and connecting an M1 pin needs
+one. Its exception list names the twelve nets that it prints for these via
+landings: eleven gain a VIA12 at a pin that the change connects (the four spare
+outputs that were open, and pins whose access point moved), and one tie net
+loses the VIA12 at a spare input that left it. Each is on the patch stage's
+list of touched nets. The via's M1 enclosure (0.018 by 0.022 um) lies inside
+the cell's own M1 pin, so no M1 shape is drawn: the changed masks are counted
+by an XOR of every layer of the two GDS files (``make change-masks``), which
+stays the check of the M1 wires.
 
 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~

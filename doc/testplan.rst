@@ -666,6 +666,16 @@ The change's own checks on its layout:
        timing
      - as for release 1.0
 
+The change's M1 is judged twice. Sign-off's frozen check holds M1 among the
+frozen layers, and counts a VIA12 as an M1 item; its exception list names the
+twelve nets that it prints for the change's via landings (eleven gain a VIA12
+at a pin that the change connects, one tie net loses the VIA12 at a spare
+input that left it), all on the patch stage's list of touched nets, with no
+wildcard. Every other frozen item and layer is judged with no exception. The
+M1 mask itself is judged by ``make change-masks``: the XOR of the M1 layer of
+release 1.2's GDS and the change's must be empty, so an M1 wire or a via
+enclosure that reached past a pin would fail it.
+
 Not run with the new tests: the four-lane build, which the locked
 ``make bench`` list cannot take, and any metastability case. The phase sweep
 gives the same table for seeds 1 to 4. A saturated read during traffic, or
