@@ -1,0 +1,73 @@
+CI time
+=======
+
+CI (``.ci/run``, which calls ``make ci``) aims at 20 minutes. Each run below
+was alone on the machine (15 cores), on a fresh clone with an empty build/ and
+an empty ``HOME``; the times are wall-clock from the start of ``.ci/run`` to
+its exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - CI
+     - time
+     - outcome
+   * - 3d9187a
+     - serial: each part after the other, sign-off runs on 8 cores
+     - 1,329 s (22.2 min)
+     - passed, over the aim
+   * - fb483c6
+     - five lanes side by side (scripts/ci_lanes.sh)
+     - 673 s (11.2 min)
+     - passed
+
+Release 1.3's 23 minutes were measured while ``make signoff`` shared the
+machine.
+
+Serial run (3d9187a)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - top's function checks (lock, design, bench, coverage, mutants; 8 cores)
+     - 424 s (bench 140 s, mutants 423 s from the start)
+   * - slice's lock and design
+     - 7 s
+   * - ECO's sources and bench
+     - 261 s
+   * - change's sources and bench
+     - 310 s
+   * - flow checks (slice to placement with its gate, equivalence, floorplan
+       checks and self-tests, gate self-test)
+     - 71 s
+   * - early constraint checks of the slice, the top and the revision, with
+       the top's synthesis, the slice's views and the revision's placement
+     - 254 s
+
+Lanes (fb483c6)
+---------------
+
+The parts are independent but for the early checks, which read the slice's
+placement from the flow checks, so those two share a lane. Every part of the
+serial CI runs, with the same sign-off groups; only the cores given to each
+sign-off run change (6 for the top's function checks, 4 for each bench, 2 for
+the early checks, about 15 while the benches run). A lane that fails fails
+CI, and its log is printed with the others; this was seen on a lane made to
+fail.
+
+.. code-block:: text
+
+   ci lane ci-function-top: passed in 394 s
+   ci lane ci-function-slice: passed in 8 s
+   ci lane ci-function-eco: passed in 271 s
+   ci lane ci-function-change: passed in 342 s
+   ci lane ci-early: passed in 667 s
+   ci: 5 passed, 0 failed, 671 s
+
+The flow checks and early constraint checks are now the longest lane: on two
+cores the three early runs took 142, 116 and 246 s, against 60, 44 and 108 s
+on eight in the serial run.
