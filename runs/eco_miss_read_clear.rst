@@ -104,7 +104,10 @@ tree) and every frozen layer but M1, where it lists 12 nets whose VIA12 moved
 or is new: it counts a via as a shape of each layer that it spans, so the four
 spare outputs, which had no via, change M1 by its reckoning, although each
 via's M1 enclosure lies on the cell's own M1 pin. The item stands in
-signoff/pending as a fault of the check, with the XOR standing in.
+signoff/pending as a fault of the check, with the XOR standing in. Release
+1.3.1 takes that row off: the check counts a via as an item of each layer by
+its own description, and the configuration now names the twelve nets of the
+via landings in the check's exception list (runs/release_1_3_1.rst).
 
 Before and after
 ----------------

@@ -259,3 +259,43 @@ The change's sign-off passed 29 checks and left frozen open on its M1 item
 slice LEF, Liberty, netlist, SPEF and SDC are byte for byte release 1.2's, and
 its slice GDS differs only in the records' dates (``strmcmp`` and ``strmxor``
 find no difference).
+
+Release 1.3.1
+-------------
+
+``make signoff`` builds the same layout as for release 1.3 and now requires
+SIGNOFF PASS of the change's configuration, whose frozen check names the
+change's via landings in its exception list (runs/release_1_3_1.rst). It ran
+once on a fresh clone of bfa7526 with an empty build/ and an empty ``HOME``,
+with ``SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``, alone on the machine, and
+passed in 83 minutes:
+
+.. code-block:: text
+
+   layout: pass (3 min) wrote build/change/miss_read_clear/final/tcf.gds with 184 cells
+   signoff_tcf_slice: pass (11 min) PASS: setup +62.8 ps, hold +9.6 ps, skew +14.0 ps, ir 0.320%, power 23.3 mW
+   signoff_tcf_miss_read_clear: pass (50 min) PASS: setup +39.8 ps, hold +9.0 ps, skew +37.2 ps, ir 1.172%, power 205.9 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 4.00% of all cells, top 14.53%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 9.3% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 1.864% against 3%
+   ir-report: pass (3 min) ir-report: pass, VDD 1.580%, VSS 1.422% (limit 3.0%)
+   flat-timing: pass (0 min) worst setup +10.48 ps, hold +8.89 ps, skew 38.6 ps
+   equiv: pass (0 min) change equivalence: pass
+   equiv-selftest: pass (0 min) change equivalence self-test: pass
+   masks: pass (0 min) mask diff: pass
+   masks-selftest: pass (0 min) masks self-test: pass
+   spares: pass (0 min) spare use: pass
+   spares-selftest: pass (0 min) spare use self-test: pass
+   read-clear-netlist: pass (0 min) read-clear netlist: pass
+   top-power: pass (0 min) workload       19.9023     0.1614            19.7409         1554
+   handoff: pass (6 min) 21 files in build/handoff
+   make signoff: PASS after 83 min
+
+The change's sign-off passed 30 checks with none open (runs/
+signoff_tcf_miss_read_clear.txt); its frozen check judged and passed 24 items.
+Every figure equals release 1.3's: ``--record`` wrote the same figures of both
+levels, and runs/signoff.csv is unchanged. The change's sign-off took 50 minutes here
+and 43 minutes in release 1.3's run.

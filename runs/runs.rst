@@ -322,3 +322,23 @@ file named.
      - 0 (router), drc PASS
      - 3,948 (own cells with spares)
      - eco_miss_read_clear.rst
+   * - make signoff, clean checkout: release 1.3.1
+     - bfa7526
+     - SIGNOFF PASS (30; frozen 24 of 24); slice SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - make_signoff.rst, release_1_3_1.rst
+   * - release run, release 1.3.1
+     - bfa7526
+     - SIGNOFF PASS (31, record 20 of 20)
+     - +39.8
+     - 0
+     - +9.0
+     - 0
+     - 0 (router), drc PASS
+     - 3,948 (own cells with spares)
+     - release_1_3_1.rst
