@@ -21,6 +21,10 @@ its exit.
      - five lanes side by side (scripts/ci_lanes.sh)
      - 673 s (11.2 min)
      - passed
+   * - 7b10c49
+     - five lanes side by side, release 1.3.1's records and README added
+     - 674 s (11.2 min)
+     - passed
 
 Release 1.3's 23 minutes were measured while ``make signoff`` shared the
 machine.
