@@ -27,6 +27,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/revision.mk
 include flow/change.mk
+include flow/revision2.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command. Its independent parts run side by side in
