@@ -246,7 +246,7 @@ class Design:
         return self.nets[module.name]
 
     def chain(self, module_name, port_bit):
-        """length, inversions, output port and own flops of the chain from port_bit"""
+        """length, inversions, output port, own flops and lockup latches of the chain from port_bit"""
         key = (module_name, port_bit)
         if key in self.memo:
             return self.memo[key]
@@ -256,18 +256,29 @@ class Design:
         length = 0
         inversions = 0
         flops = []
+        latches = 0
+        launch = None
         seen = set()
         while True:
             hops = self.hops(net, loads, outputs, ports)
+            where = f"{module_name} {port_bit} after {length} flops"
             if len(hops) != 1:
-                where = f"{module_name} {port_bit} after {length} flops"
                 if not hops:
                     raise ChainError(f"{where}: net {net} reaches no scan input and no scan output")
                 raise ChainError(f"{where}: net {net} forks to {', '.join(describe(hop) for hop in hops)}")
-            kind, target, pin, through = hops[0]
+            kind, target, pin, through, passed = hops[0]
+            # a lockup latch opens while its clock is low and adds no shift cycle, so it counts for
+            # no flop, and it must take the clock net of the flop that launches into it
+            for latch in passed:
+                if launch is None:
+                    raise ChainError(f"{where}: lockup latch {latch.name} follows no flop of {module_name}")
+                if outputs.get((latch.name, "CLK")) != outputs.get((launch.name, "CLK")):
+                    raise ChainError(f"{where}: lockup latch {latch.name} is clocked by {outputs.get((latch.name, 'CLK'))}, "
+                                     f"its launch flop {launch.name} by {outputs.get((launch.name, 'CLK'))}")
+            latches += len(passed)
             inversions += through
             if kind == "port":
-                result = (length, inversions, target, flops)
+                result = (length, inversions, target, flops, latches)
                 self.memo[key] = result
                 return result
             if target.name in seen:
@@ -278,33 +289,39 @@ class Design:
                 length += 1
                 inversions += output == "QN"
                 flops.append(target.name)
+                launch = target
                 net = outputs[(target.name, output)]
             else:
                 inner = self.chain(target.kind, pin)
                 length += inner[0]
                 inversions += inner[1]
+                latches += inner[4]
+                launch = None
                 net = outputs[(target.name, inner[2])]
 
     def hops(self, start, loads, outputs, ports):
-        """scan inputs and scan outputs that start reaches through buffers and inverters"""
+        """scan inputs and scan outputs that start reaches through buffers, inverters and lockup
+        latches, with the latches passed on the way"""
         found = []
-        stack = [(start, 0)]
+        stack = [(start, 0, ())]
         visited = set()
         while stack:
-            net, through = stack.pop()
+            net, through, passed = stack.pop()
             if net in visited:
                 continue
             visited.add(net)
             for name in ports.get(net, []):
                 if name.startswith("scan_out"):
-                    found.append(("port", name, None, through))
+                    found.append(("port", name, None, through, passed))
             for item, pin in loads.get(net, []):
                 if pin == "SI" and "SE" in item.pins:
-                    found.append(("flop", item, pin, through))
+                    found.append(("flop", item, pin, through, passed))
                 elif pin.startswith("scan_in[") and item.kind in self.modules:
-                    found.append(("block", item, pin, through))
+                    found.append(("block", item, pin, through, passed))
                 elif pin == "A" and re.match(r"(BUF|HB|INV)", item.kind) and "Y" in item.pins:
-                    stack.append((outputs[(item.name, "Y")], through + item.kind.startswith("INV")))
+                    stack.append((outputs[(item.name, "Y")], through + item.kind.startswith("INV"), passed))
+                elif pin == "D" and item.kind.startswith("DLL") and "Q" in item.pins:
+                    stack.append((outputs[(item.name, "Q")], through, passed + (item,)))
         return found
 
     def scan_flops(self, module_name):
@@ -312,7 +329,7 @@ class Design:
 
 
 def describe(hop):
-    kind, target, pin, through = hop
+    kind, target, pin, through, passed = hop
     if kind == "port":
         return target
     return f"{target.name}/{pin}"
@@ -352,7 +369,7 @@ def trace(arguments):
     own = []
     for port_bit in inputs_of(modules[top]):
         try:
-            length, inversions, output, flops = design.chain(top, port_bit)
+            length, inversions, output, flops, latches = design.chain(top, port_bit)
         except ChainError as error:
             errors.append(str(error))
             continue
@@ -361,23 +378,23 @@ def trace(arguments):
             errors.append(f"{port_bit} ends at {output}")
         if length > CHAIN_LIMIT:
             errors.append(f"{port_bit} holds {length} flops, over {CHAIN_LIMIT}")
-        rows.append((index, length, inversions))
+        rows.append((index, length, inversions, latches))
         own.extend(flops)
 
     flops = design.scan_flops(top)
     missing = set(flops) - set(own)
     print(f"{top}: {len(rows)} chains, {len(flops)} scan flops of its own, {len(missing)} not on a chain")
-    print(f"{'chain':>5} {'flops':>6} {'inversions':>10}  output")
-    for index, length, inversions in rows:
-        print(f"{index:>5} {length:>6} {inversions:>10}  {'inverted' if inversions % 2 else 'true'}")
+    print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'latches':>7}  output")
+    for index, length, inversions, latches in rows:
+        print(f"{index:>5} {length:>6} {inversions:>10} {latches:>7}  {'inverted' if inversions % 2 else 'true'}")
     if missing:
         errors.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     if not rows:
         errors.append(f"{top} has no scan input")
     if arguments.table:
         with open(arguments.table, "w") as handle:
-            for row in rows:
-                handle.write("%d %d %d\n" % row)
+            for index, length, inversions, _ in rows:
+                handle.write(f"{index} {length} {inversions}\n")
     for error in errors:
         print(f"error: {error}", file=sys.stderr)
     return 1 if errors else 0
