@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 
 # one buffer at each port, of LVT but on the inputs whose paths cross the die or fan out to a
-# whole stage
+# whole stage, which take the SLVT one
 estimate_parasitics -placement
 set fast {}
 foreach cell [get_lib_cells *] {
