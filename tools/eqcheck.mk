@@ -60,3 +60,17 @@ change-eqcheck-selftest: change-synth revision-final
 # tool-neutral names of the proofs for the Makefile
 change-equiv: change-eqcheck
 change-equiv-selftest: change-eqcheck-selftest
+
+# the second top revision's final top, scan chains reordered and lockup latches in, against the
+# same patched RTL; its self-test is the change's, which runs the same job on release 1.2's top
+REVISION2_EQCHECK_DIR = $(REVISION2_DIR)/eqcheck
+
+.PHONY: revision2-eqcheck revision2-equiv revision2-equiv-selftest
+revision2-eqcheck: revision2-final change-synth
+	$(call change_eqcheck_run,$(REVISION2_EQCHECK_DIR),$(REVISION2_DIR)/final/tcf.v)
+	cd $$(realpath $(REVISION2_EQCHECK_DIR)) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep 'Verdict' run.log; exit $$status
+	@echo "revision equivalence: pass"
+
+revision2-equiv: revision2-eqcheck
+revision2-equiv-selftest: change-eqcheck-selftest
