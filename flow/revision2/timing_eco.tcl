@@ -42,6 +42,27 @@ report_scenes
 foreach inst [$block getInsts] {
     set before([$inst getName]) [[$inst getMaster] getName]
 }
+# The planned repeaters behind data inputs, which the placement holds, are sized on the extracted
+# wires like any other cell; their trunks stay held.
+set released 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match ${repeater_prefix}_* [$inst getName]]} {
+                $inst setDoNotTouch 0
+                incr released
+            }
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "repeaters behind inputs released for sizing: $released"
+
 global_route -start_incremental
 remove_fillers
 if {$pass eq "both"} {
@@ -107,4 +128,20 @@ set reports [file join $stage_dir reports]
 file mkdir $reports
 detailed_route -output_drc [file join $reports drc.rpt]
 check_antennas
+
+# A port that the repeater stage moved onto a repeater's net leaves its old net with the port's
+# name, which a netlist would read as the port itself. Each port's net takes the port's name.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+        $other rename ${name}_inner
+    }
+    $net rename $name
+    incr renamed
+}
+puts "nets named after their ports: $renamed"
 save_stage
