@@ -5,10 +5,11 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-# the release that make signoff and make handoff build: 1.3 (the metal-only change on the top
-# revision, flow/change.mk, signed off as release 1.3.1), 1.2 (the top revision, flow/revision.mk), 1.1 (the count snapshot ECO
-# on the released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
-RELEASE ?= 1.3
+# the release that make signoff and make handoff build: 1.4 (the second top revision,
+# flow/revision2.mk), 1.3 (the metal-only change on the top revision, flow/change.mk, signed off
+# as release 1.3.1), 1.2 (the top revision, flow/revision.mk), 1.1 (the count snapshot ECO on the
+# released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.0)
 ECO :=
 else
@@ -33,8 +34,8 @@ include tb/checks.mk
 # continuous integration: the README's test command. Its independent parts run side by side in
 # five lanes, each a make of its own (scripts/ci_lanes.sh): the top's function checks, the
 # slice's, the ECO's bench, the change's bench, and the flow checks followed by the early
-# constraint checks, which read the slice's placement. The sign-off runs take 6, 4, 4, 4 and 2
-# cores, for about 15 in all while the benches run.
+# constraint checks, which read the slice's placement and the two top revisions' placements.
+# The sign-off runs take 6, 4, 4, 4 and 2 cores, for about 15 in all while the benches run.
 SIGNOFF_JOBS ?= 8
 CI_TOP_JOBS ?= 6
 CI_BENCH_JOBS ?= 4
@@ -73,6 +74,8 @@ ci-early: ci-flow
 	signoff run signoff/tcf.toml --early $(BUILD)/tcf/synth/tcf.v -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf
 	$(MAKE) revision-detail_place check-floorplan-revision-place check-floorplan-revision-selftest
 	signoff run signoff/tcf_revision.toml --early $(BUILD)/tcf_revision/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_revision
+	$(MAKE) revision2-detail_place
+	signoff run signoff/tcf_revision2.toml --early $(BUILD)/tcf_revision2/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_revision2
 
 test: ci
 

@@ -53,8 +53,9 @@ $(foreach level,tcf_slice tcf,$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode
 .PHONY: handoff-sdc
 handoff-sdc: $(foreach level,tcf_slice tcf,$(addprefix $(level)-sdc-,$(HANDOFF_MODES)))
 
-# every file as the SoC takes it, the IR report from its own target. Release 1.3's top files come
-# from the metal-only change (flow/change.mk), 1.2's from the revision's layout (flow/revision.mk),
+# every file as the SoC takes it, the IR report from its own target. Release 1.4's top files come
+# from the second revision's layout (flow/revision2.mk), 1.3's from the metal-only change
+# (flow/change.mk), 1.2's from the revision's layout (flow/revision.mk),
 # 1.1's from the ECO's (flow/eco.mk), and ECO= gives release 1.0's.
 ifeq ($(ECO),)
 handoff: handoff-views
@@ -64,9 +65,12 @@ handoff:
 else ifeq ($(RELEASE),1.2)
 handoff:
 	$(MAKE) handoff-views $(REVISION_VARS)
-else
+else ifeq ($(RELEASE),1.3)
 handoff:
 	$(MAKE) handoff-views $(CHANGE_VARS)
+else
+handoff:
+	$(MAKE) handoff-views $(REVISION2_VARS)
 endif
 
 HANDOFF_SLICE_VIEWS := $(addprefix $(HANDOFF_DIR)/,tcf_slice.lef tcf_slice_ss.lib tcf_slice_tt.lib tcf_slice_ff.lib)

@@ -76,15 +76,21 @@ signoff_level() {
         && signoff_figures "$1"
 }
 
-# release 1.3 changes release 1.2's routed top in metal alone; 1.2 lays the ECO's netlist out
-# anew (the top revision); 1.1 patches the released top by the ECO, and 1.0 is the released top
-# alone
-release=${RELEASE:-1.3}
+# release 1.4 lays the metal-only change's netlist out anew (the second top revision); 1.3
+# changes release 1.2's routed top in metal alone; 1.2 lays the ECO's netlist out anew (the top
+# revision); 1.1 patches the released top by the ECO, and 1.0 is the released top alone
+release=${RELEASE:-1.4}
 [ -n "$ECO" ] || release=1.0
 echo "release $release" > "$LOG_DIR/release.txt"
 
 checks=
-if [ "$release" = 1.3 ]; then
+if [ "$release" = 1.4 ]; then
+    step layout 'wrote .*/tcf\.gds|tcf_revision2/final/gds\.stamp: inputs unchanged' \
+        $MAKE tcf_slice-gds tcf_slice-handoff revision2-gds change-synth
+    step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
+    step signoff_tcf_revision2 '^PASS:' signoff_level tcf_revision2
+    checks=revision2-
+elif [ "$release" = 1.3 ]; then
     step layout 'wrote .*/tcf\.gds|miss_read_clear/final/gds\.stamp: inputs unchanged' \
         $MAKE tcf_slice-gds tcf_slice-handoff revision-gds change-gds change-synth
     step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
@@ -122,6 +128,20 @@ if [ "$release" = 1.2 ]; then
     step repair-groups figure_repair_groups $MAKE revision-groups
     step spares '^spares: pass' $MAKE revision-spares
     step top-power '^workload' $MAKE revision-top-power
+fi
+if [ "$release" = 1.4 ]; then
+    step equiv '^revision equivalence: pass' $MAKE revision2-equiv
+    step equiv-selftest '^change equivalence self-test: pass' $MAKE revision2-equiv-selftest
+    step read-clear-netlist '^read-clear netlist: pass' $MAKE revision2-read-clear-netlist
+    step group-arrival '^group arrival: pass' $MAKE revision2-group-arrival
+    step group-arrival-selftest '^group arrival self-test: pass' $MAKE revision2-group-arrival-selftest
+    step row-hold '^  3 ' $MAKE revision2-row-hold
+    step trunks '^trunk layers: pass' $MAKE revision2-trunks
+    step trunks-selftest '^trunk layers self-test: pass' $MAKE revision2-trunks-selftest
+    step repair-groups figure_repair_groups $MAKE revision2-groups
+    step spares '^spares: pass' $MAKE revision2-spares
+    step spare-dry-map '^    total ' $MAKE revision2-spare-dry-map
+    step top-power '^workload' $MAKE revision2-top-power
 fi
 if [ "$release" = 1.3 ]; then
     step equiv '^change equivalence: pass' $MAKE change-equiv
