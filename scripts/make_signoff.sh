@@ -140,7 +140,7 @@ if [ "$release" = 1.4 ]; then
     step trunks-selftest '^trunk layers self-test: pass' $MAKE revision2-trunks-selftest
     step repair-groups figure_repair_groups $MAKE revision2-groups
     step spares '^spares: pass' $MAKE revision2-spares
-    step spare-dry-map '^    total ' $MAKE revision2-spare-dry-map
+    step spare-dry-map 'fits in the north cluster' $MAKE revision2-spare-dry-map
     step top-power '^workload' $MAKE revision2-top-power
 fi
 if [ "$release" = 1.3 ]; then

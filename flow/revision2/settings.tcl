@@ -38,6 +38,7 @@ set fast_ports {pix_valid flt_ready scan_in}
 # hold, with a few ps in hand for the new wires
 set eco_setup_margin 35
 set eco_hold_margin 8.5
+set port_repeater_cell BUFx6f_ASAP7_75t_L
 
 # spare cells, two clusters of the spine. Each cluster box is given by its distance from the
 # spine's north or south end and its height, and spans the spine between the row boxes.

@@ -42,8 +42,9 @@ report_scenes
 foreach inst [$block getInsts] {
     set before([$inst getName]) [[$inst getMaster] getName]
 }
-# The planned repeaters behind data inputs, which the placement holds, are sized on the extracted
-# wires like any other cell; their trunks stay held.
+# The planned repeaters behind data inputs, which the placement holds, drive the longest trunks
+# of the die into the slices' scan inputs, and sign-off's extraction reads them slower than the
+# layout's: they take the stronger repeater once the routes are extracted.
 set released 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -54,14 +55,18 @@ foreach bterm [$block getBTerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
             if {[string match ${repeater_prefix}_* [$inst getName]]} {
-                $inst setDoNotTouch 0
-                incr released
+                if {[[$inst getMaster] getName] ne $port_repeater_cell} {
+                    $inst setDoNotTouch 0
+                    replace_cell [$inst getName] $port_repeater_cell
+                    $inst setDoNotTouch 1
+                    incr released
+                }
             }
             lappend pending [[$inst findITerm Y] getNet]
         }
     }
 }
-puts "repeaters behind inputs released for sizing: $released"
+puts "repeaters behind inputs made stronger: $released"
 
 global_route -start_incremental
 remove_fillers
