@@ -171,3 +171,17 @@ revision2-spare-dry-map: revision2-final eco-final
 revision2-top-power: revision2-idle-power
 	python3 scripts/top_power.py --workload $(REVISION2_DIR)/checks/power/workload_instances.tsv \
 	    --idle $(REVISION2_DIR)/checks/power/idle_instances.tsv
+
+# register groups and the top's scan chains on the routed top; the map is drawn even when the
+# arrival rules fail at FF, since the groups are written before they are judged
+.PHONY: revision2-group-map
+revision2-group-map: revision2-final
+	@mkdir -p $(REVISION2_DIR)/arrival
+	rm -f $(REVISION2_DIR)/arrival/groups.tsv
+	set -o pipefail; CORNER=fast DATABASE=$(REVISION2_DIR)/final/tcf.odb SPEF=$(REVISION2_DIR)/final/tcf.spef VIEW_DIR=$(VIEW_DIR) \
+	    SLICE_NETLIST=$(BUILD)/tcf_slice/final/tcf_slice.v PLAN=flow/revision2/settings.tcl \
+	    REPORT=$(REVISION2_DIR)/arrival/group_map_fast.txt GROUPS_OUT=$(REVISION2_DIR)/arrival/groups.tsv THREADS=$(TOP_THREADS) \
+	    $(call top_layout_run,scripts/group_arrival.tcl,$(REVISION2_DIR)/arrival/group_map_fast.log) > /dev/null \
+	    || echo "group map: the group arrival failed at FF, see $(REVISION2_DIR)/arrival/group_map_fast.log"
+	python3 scripts/group_map.py --def $(REVISION2_DIR)/final/tcf.def $(addprefix --lef ,$(SPARE_LEFS)) \
+	    --groups $(REVISION2_DIR)/arrival/groups.tsv --out $(REVISION2_DIR)/tcf_groups.png

@@ -197,6 +197,16 @@ set reference [expr {[tcl::mathop::+ {*}[dict values $slice_arrivals]] / $slice_
 
 # groups
 set groups [register_groups]
+if {[info exists ::env(GROUPS_OUT)] && $::env(GROUPS_OUT) ne ""} {
+    file mkdir [file dirname $::env(GROUPS_OUT)]
+    set channel [open $::env(GROUPS_OUT) w]
+    dict for {group names} $groups {
+        foreach name $names {
+            puts $channel "$name\t$group"
+        }
+    }
+    close $channel
+}
 set arrivals {}
 set other_clock 0
 dict for {group names} $groups {
