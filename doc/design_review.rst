@@ -369,3 +369,94 @@ configuration (specification, Metal-only change).
      - the change's bench runs on the RTL (sign-off ``bench``) and on the
        final netlists (``make change-read-clear-netlist``, sign-off
        ``gatesim``); doc/testplan.rst, Metal-only change
+
+Second top revision (release 1.4)
+---------------------------------
+
+The second revision's plan was reviewed against the requirements, the plan,
+release 1.1's and 1.2's run records, the revision's layout scripts and
+settings, the constraints, sign-off's timing rules, the RTL widths and the
+kit's latch and cell views. Its rows are the items 28 to 33 of that review,
+numbered on from the table above as 32 to 37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - A later T0 clock for input setup lowers input hold slack one for one,
+       and the inputs were short of hold already (601 buffers in release
+       1.2). Sign-off's mean covers the top's own registers, the flat one 79%
+       slice flip-flops, so an input padded against sign-off's mean can read
+       under +8 ps in the flat timing.
+     - serious
+     - G_in and G_out take no offset. The input setup that the flat timing
+       misses is found on the input nets (``pix_valid`` drives 930 enables),
+       and the gap between the means is kept in hand on the data inputs in
+       the layout's repairs, in the timing ECO's hold margin too.
+     - ``make revision2-group-arrival`` (each group and both means at SS and
+       FF) and its self-test; ``make revision2-flat-timing`` (flat hold at
+       least +8 ps, on the inputs too)
+   * - 33
+     - Advancing G_merge by the S4 to T2 deficit moves hold onto T2 to T3,
+       where the gated T2 leaves meet T3's free-running ones, and onto row 0's
+       bits into the counters; a later G_out adds to it.
+     - serious
+     - G_out takes no offset, row 3 and the shared T2 bits take none and are
+       padded on S4 to T2, and each other row's advance is held to its
+       shortest T2 to T3 and T2 to counter hold path, but for row 2, whose
+       extra 5.5 ps is padded on T2 to T3 (the plan's latency plan).
+     - ``make revision2-row-hold`` and ``revision2-row-hold-cts`` (hold at FF
+       by row on the trial tree and on the routed top, in the revision's run
+       record)
+   * - 34
+     - The DLL latch is open while its clock is low. Clocked from the later
+       capture leaf it is still open when the earlier launch edge comes, and
+       the new bit races through in shift at FF. Chains ordered from later to
+       earlier groups start on late registers and end on G_merge, whose
+       advance breaks ``scan_out`` hold and the port registers' 47 ps bound.
+     - serious
+     - Each latch is clocked from the launching flop's leaf and stands beside
+       it; every chain starts and ends on a G_ctl flop near its ports.
+     - ``scan-test`` on the reordered netlist (the tracer checks each latch's
+       clock net against its launching flop's); sign-off ``slack`` and
+       ``clocks`` in shift; the latch list in the revision's run record
+   * - 35
+     - Swapping about 40 AND and OR spares for NAND2, NOR2, XOR2 and XNOR2
+       leaves the 1.1 change without room, since its mapping used every AND,
+       OR, AND-OR and OR-AND spare, and a NAND or NOR stands in for an AND or
+       OR only with an inverter.
+     - serious
+     - The new gates are added to release 1.2's mix.
+     - ``make revision2-spare-dry-map``; ``make revision2-spares``
+   * - 36
+     - Release 1.2's 28,258 cells hold about 18,000 that no sub-target
+       touches, and caps of 1,800 hold cells, 2,200 cures and 1,000 long-tree
+       buffers, with cures on long trees counted twice, allow more than the
+       22,500 ceiling before the offset cells and latches.
+     - serious
+     - Caps of 1,500 hold cells, 2,200 cures counted once, 500 other long-tree
+       buffers and 250 offset cells and latches, whose sum with the rest at
+       release 1.2's counts fits the ceiling (the plan's cell and area
+       budget).
+     - ``make revision2-groups`` (every repair cell in one class on the routed
+       top); the revision's run record, which splits the route stage's cures
+       from the other long-tree buffers
+   * - 37
+     - Lesser points: skew across the hierarchy with the offsets in, the
+       tree's bound within a group, offsets built by clock cells and not by
+       hold cells, arrivals reported after each repair step, no chain ending
+       on a synchronizer's first stage, spare flip-flops keeping their chains,
+       and margin under the cure's limit on M5 stages.
+     - minor
+     - Taken into the plan: the tree builds the offsets below the T2 gate and
+       the bounds stay; the report runs on the routed top, which follows every
+       repair step; the stitch and order keep ends off first stages and the
+       spares in their chains; the repeaters behind data inputs are BUFx6f.
+     - ``make revision2-group-arrival`` and ``make revision2-flat-timing``
+       (skew at most 100 ps); ``make revision2-spares``; ``scan-test``

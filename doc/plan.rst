@@ -935,3 +935,275 @@ Targets of the change
 Release 1.2's own missed targets (cell area, cells, long-wire buffers, power,
 SLVT share, flat setup of +15 ps) stay as the base's, since a metal-only
 change does not touch them.
+
+Second top revision
+-------------------
+
+Release 1.4 lays the top out again from the metal-only change's RTL (1.0's RTL
+with the count snapshot and read-clear patches applied to a copy, ``ID``
+0x5443_4603), synthesized as the released top was. The slice and its views,
+the die, the pins, the slice places, the grid, the clocks, the constraints and
+every limit are release 1.2's, and so are the floorplan by data flow, the
+repeater plan and the places of the spare clusters. The revision mends the
+causes of release 1.2's missed targets: the route stage's crosstalk cures,
+hold repair, trunks on M3 and a tree that clocked every register alike. Its
+stages and settings are in ``flow/revision2/``.
+
+Register groups and latency plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flip-flops fall in groups, each with a planned clock arrival
+against the slices' own flip-flops, the reference 0. The groups are found in
+the database: a lane bit by tracing a slice's ``lane_in`` pin back through
+repeaters to its flip-flop, a merge bit by tracing a ``lane_out`` pin forward
+(``flow/revision2/groups.tcl``). Row r holds slices r and r + 4, row 0 at the
+north end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - flip-flops
+     - planned arrival, SS / FF (ps)
+   * - G_in
+     - T0 skid buffer, ``pix_ready``
+     - 931
+     - 0 / 0
+   * - G_lane
+     - T1 lane bits
+     - 448
+     - 0 / 0
+   * - G_merge_0 to G_merge_2
+     - T2 merge bits of rows 0 to 2
+     - 132 each
+     - -20 / -14
+   * - G_merge_3
+     - T2 merge bits of row 3 and the shared T2 bits
+     - 153
+     - 0 / 0
+   * - G_out
+     - T3 skid buffer (``flt_valid`` is its first entry's valid bit)
+     - 1,635
+     - 0 / 0
+   * - G_ctl
+     - sequencer, control word, ``adv``, counters, APB core side, BIST,
+       reset synchronizers, spare flip-flops
+     - 1,056 (70 of them on ``apb_clk``)
+     - 0 / 0
+
+The offsets come from the trial tree of release 1.2 and of this revision's
+cts stage, on estimated wires before hold repair, at FF:
+
+.. list-table:: worst hold slack at FF by row (ps)
+   :header-rows: 1
+
+   * - row
+     - S4 to T2, no advance
+     - T2 to T3, no advance
+     - T2 to counters, no advance
+     - S4 to T2, 14 ps advance
+     - T2 to T3, 14 ps advance
+   * - 0
+     - 12.0
+     - 131.5
+     - 86.9
+     - 22.2
+     - 117.3
+   * - 1
+     - 11.8
+     - 76.0
+     - 136.1
+     - 12.2
+     - 54.0
+   * - 2
+     - 10.7
+     - 18.5
+     - 166.7
+     - 21.0
+     - -3.1
+   * - 3
+     - 10.1
+     - 16.2
+     - 158.5
+     - 5.3
+     - -2.4
+
+S4 to T2 misses the route stage's 10 ps hold margin on every row, and on
+extracted wires by up to 14 ps. An advance a of a row moves its S4 to T2 slack
+up by a and its T2 to T3 and T2 to counter slack down by a, so a row may take
+no more than its shortest outgoing path less the margin allows: 121 ps for
+row 0, 66 ps for row 1, 8.5 ps for row 2 and 6.2 ps for row 3. Row 3 and the
+shared bits stand beside T3 and take none; S4 to T2 is padded there. Rows 0
+and 1 take 14 ps at FF, the S4 to T2 deficit. Row 2 takes the same 14 ps,
+5.5 ps more than its T2 to T3 paths allow, so those paths are padded: an
+advance of 7 ps at FF for row 2 was tried and moved 236 hold cells from T2 to
+T3 onto S4 to T2 and added 128 at the inputs (the revision's run record). The
+offset is built at SS, where the tree builder works, as 20 ps, which the
+tree's cells scale to 14 ps at FF.
+
+The tree builds the plan with its own clock cells: each G_merge_0 to G_merge_2
+flip-flop's clock pin gets the planned latency before the tree is built, and
+the tree builder realizes it as skew below the T2 clock gate, which serves all
+four merge groups, and then removes it (``tools/top_pnr.mk``). Its skew bound
+of 30 ps and its 60 ps limit on clock-pin slew hold within each group.
+Sign-off's constraints keep propagated clocks and gain no latency.
+
+Two means matter. Sign-off's, from which the port budgets count, is over the
+top's own 4,549 registers on ``clk``; the flat one is over both levels, 22,085
+registers, 79% of them slice flip-flops, which are counted at their slice's
+clock pin plus the insertion delay of the slice's view. The gap between them
+is kept in hand in the layout on the pixel and filtered-stream inputs
+(``pix_valid``, ``pix_data``, ``flt_ready``): their setup is repaired 10 ps
+beyond sign-off's budget, and in the timing ECO their hold 5 ps beyond it, so
+that flat setup and hold meet +15 and +8 ps on the input nets themselves. The
+group arrival report (``make revision2-group-arrival``) measured the gaps on
+the routed top at 3.4 ps at SS and 0.9 ps at FF. Skew across the hierarchy,
+offsets included, stays under the requirements' 100 ps.
+
+The report gives each group's least, greatest and mean arrival and both means
+at SS and FF, each corner in a run of its own, and fails a group more than
+10 ps from its plan or with a spread over 30 ps, and a spread across the
+hierarchy over 100 ps. The port registers' distance from sign-off's mean is
+printed; sign-off's own clocks check judges it.
+
+Scan order by leaf
+~~~~~~~~~~~~~~~~~~
+
+The stitch after the first placement builds the seven ``clk`` chains from
+strips by place as before, and each chain must start and end on a G_ctl
+flip-flop within 100 um of its ``scan_in`` and ``scan_out`` pins. A strip
+without one trades flops with the strip that holds the nearest, one for one,
+so the lengths stay 650 and 649 (chains 33 and 37 took spare flip-flops of
+chains 35 and 36). After the tree, the ``scan_order`` stage orders each chain
+anew over the same members: flops are grouped by clock leaf and planned
+arrival, the groups are walked along the line from ``scan_in`` to
+``scan_out``, and a leaf's flops run as a snake. A chain crosses from a later
+group to an earlier one freely. Where it passes from an early G_merge group to
+a later one, a lockup latch (DLLx1, open while its clock is low, allowed for
+this use alone) takes the launching flop's QN, is clocked from that flop's own
+leaf and stands beside it, so the new bit reaches the next flop half a shift
+cycle later. Early leaves less than 40 um apart along the chain share one
+latch; one latch a chain put hops of up to 426 um into the chain and broke func
+setup by 196 ps. No chain ends on a synchronizer's first stage, and the spare
+flip-flops keep their chains and ungated leaves.
+
+Repeaters and crosstalk cures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage's design repair cures every signal net that it may change,
+not only nets at the slices, whose edge at SS at any load is over 71.263 ps,
+and nets that come within a margin of that limit which grows with length, by
+about 0.25 ps a um (``tools/cure_rule.txt``). It sizes the driver where that
+suffices, and buffers the net otherwise. Release 1.2's 4,450 cures classed by
+the driver of the cured net are in the revision's run record: inverters and
+buffers behind flip-flop outputs, the planned repeaters' last hops, port
+buffers on 50 to 100 um of wire, and flip-flops with slow QN edges.
+
+Each class is mended at its cause:
+
+* driver size: before the route stage's repair, every flop, inverter and
+  buffer whose edge at a load on the global routes passes 66 ps less 0.22 ps
+  a um of the net's span is sized up one step, twice, so that the repair
+  finds a sharper edge and no cure to make;
+* layer: the trunks between planned repeaters are held to M5 to M7, which has
+  about half of M3's resistance, by the layout tool's layer rule; the global
+  route with the hold wrote no congestion report, as none was written without
+  it, the repair's incremental route cleared the 87 overflows that it met in
+  its own passes, and on the routed top 99.8% of the trunk wire lies on M5 to
+  M7 (29% on M3 in release 1.2);
+* stage length: the nets from data inputs to a slice, which cross most of
+  the die, take planned repeaters like the spine's buses, the port's own
+  buffer standing in for the first one, and the timing ECO makes these
+  repeaters BUFx6f, whose stage of 100 um on M5 ends at 45 ps where BUFx4's
+  is at the limit;
+* port buffers are LVT, since SLVT bought their paths nothing, apart from
+  ``pix_valid``, ``flt_ready`` and ``scan_in``; the design repair takes its
+  buffers from LVT and RVT.
+
+The crosstalk repair stays on.
+
+Hold cells
+~~~~~~~~~~
+
+Hold repair alone may take the delay cells HB1xp67 to HB4xp67 and RVT buffers;
+every other buffer is barred for the step, and every other step keeps release
+1.2's cell list. The repair pads only the ends under its margin
+(``tools/layout_hooks.tcl``): without that, the route stage put 2,296 cells on
+435 failing ends, most on ends that already met it, with it 437. Hold waits
+for the scan order, so the cts stage repairs setup alone, the route stage
+pads with a 10 ps margin on the global routes, and the timing ECO with 8.5 ps
+on the extracted wires, 13.5 ps on the data inputs.
+
+Spare cells
+~~~~~~~~~~~
+
+The two clusters stand at release 1.2's places and hold release 1.2's mix
+with ten NAND2x1, NOR2x1, XOR2x1 and XNOR2x1 each added (5.25 um2 a cluster),
+720 cells and 102 ties a cluster. The dry mapping of the 1.1 change onto the
+north cluster stays the check that a change of that size fits.
+
+Cell and area budget
+~~~~~~~~~~~~~~~~~~~~
+
+The cell ceiling of 22,500 without spares is the sum of its parts. With
+synthesis (13,848 cells), the planned repeaters (2,059), the port buffers
+(1,112), the tree and the other repair buffers at release 1.2's counts (about
+2,180 with the planned repeaters and port buffers taken out, about 1,030),
+the four caps (1,500 hold cells, 2,200 cures, 500 other long-tree buffers,
+250 offset cells and latches, 4,450 in all) leave:
+
+    13,848 + 2,059 + 1,112 + 1,030 + 4,450 = 22,499
+
+Area: the ceiling of 3,475.84 um2 with the spares less their 172.39 um2 leaves
+3,303.45 um2 for the top's own cells, against 3,786.72 um2 in release 1.2,
+so the repairs must give back about 483 um2, which the caps give: 3,271 fewer
+hold cells at about 0.08 um2 and 2,250 fewer cures at about 0.08 um2 are
+about 440 um2, and 510 fewer long-tree buffers about 40 um2. 13.82% of 22,500
+cells is 3,110 SLVT cells, against 3,497 in release 1.1 and 4,098 in release
+1.2, so the cells removed must be mostly SLVT.
+
+Targets of the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - target
+   * - top's own cells after layout, spare cells apart
+     - 28,258
+     - at most 22,500
+   * - top's own cell area with the spare cells (sign-off goal)
+     - 3,948.18 um2
+     - at most 3,475.84 um2
+   * - top's own standard-cell power at the workload (TT)
+     - 19.90 mW
+     - at most 17.46 mW
+   * - top's SLVT share
+     - 14.53%
+     - at most 13.82%
+   * - hold buffers and delay cells
+     - 4,771
+     - at most 1,500, scan paths at most 300
+   * - route-stage crosstalk cures, each counted once
+     - 4,450
+     - at most 2,200
+   * - other repair buffers on trees over 100 um
+     - about 1,010
+     - at most 500
+   * - tree offset cells and lockup latches
+     - none
+     - at most 250
+   * - sign-off setup and hold at the top (goals)
+     - +39.6 / +9.0 ps
+     - at least +30 / +8 ps
+   * - flat setup and hold
+     - +10.48 / +8.89 ps
+     - at least +15 / +8 ps
+   * - clock arrival
+     - flat skew 38.6 ps
+     - each group within 10 ps of its plan, its own spread at most 30 ps;
+       across the hierarchy at most 100 ps; port registers within sign-off's
+       47 ps of its mean

@@ -185,3 +185,17 @@ revision2-group-map: revision2-final
 	    || echo "group map: the group arrival failed at FF, see $(REVISION2_DIR)/arrival/group_map_fast.log"
 	python3 scripts/group_map.py --def $(REVISION2_DIR)/final/tcf.def $(addprefix --lef ,$(SPARE_LEFS)) \
 	    --groups $(REVISION2_DIR)/arrival/groups.tsv --out $(REVISION2_DIR)/tcf_groups.png
+
+# the same report after each repair step on the routed top: the route stage's repair (its database
+# with the extraction that the first ECO pass starts from), the first ECO pass and the second
+.PHONY: revision2-group-arrival-steps
+revision2-group-arrival-steps: revision2-final
+	@mkdir -p $(REVISION2_DIR)/arrival/steps
+	set -o pipefail; status=0; for step in route_base:route_eco route_eco:route; do \
+	    for corner in slow fast; do \
+	        CORNER=$$corner DATABASE=$(REVISION2_DIR)/$${step%%:*}/tcf.odb SPEF=$(REVISION2_DIR)/$${step#*:}/base.spef VIEW_DIR=$(VIEW_DIR) \
+	        SLICE_NETLIST=$(BUILD)/tcf_slice/final/tcf_slice.v PLAN=flow/revision2/settings.tcl \
+	        REPORT=$(REVISION2_DIR)/arrival/steps/$${step%%:*}_$$corner.txt THREADS=$(TOP_THREADS) \
+	        $(call top_layout_run,scripts/group_arrival.tcl,$(REVISION2_DIR)/arrival/steps/$${step%%:*}_$$corner.log) > /dev/null || status=1; \
+	        echo "$${step%%:*} $$corner: $$(tail -n 1 $(REVISION2_DIR)/arrival/steps/$${step%%:*}_$$corner.txt)"; \
+	    done; done; exit $$status
