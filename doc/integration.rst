@@ -281,6 +281,30 @@ their lengths. The whole 1.1 change, with the repair buffers that its layout
 needed, maps onto the north cluster alone, 93 of its cells by small rebuilds
 (the top revision's run record); it leaves 57 spares of that cluster.
 
+Changes since release 1.3.1
+---------------------------
+
+Release 1.4 lays the top out anew with release 1.3's function: ``ID`` reads
+0x5443_4603, and the ports, pins, die, slice places and the slice and its
+views are unchanged. Every top cell, wire and mask may differ from release
+1.3's, so the top's GDS, LEF, Liberty, netlist, SPEF and SDC are new files.
+
+The top's registers are clocked by plan: the T2 merge bits of rows 0 to 2
+(slices 0 to 2 and 4 to 6) arrive about 20 ps before the rest at SS and 8 to
+14 ps before at FF, and every register on a port path stays at the mean. The
+hand-off's timing views and SDC carry the built tree, not a latency.
+
+The scan chains keep their ports, and chains 32 to 38 keep their lengths (650
+and 649), but their members and order are new: each chain starts and ends on
+a control flip-flop near its pins and is ordered by clock leaf. Thirteen
+lockup latches (DLLx1, named ``lockup_CHAIN_N``) stand where a chain leaves an
+advanced merge group; each passes its bit half a shift cycle later and is not
+counted in the chain's length. A pattern set for release 1.3's chains must be
+regenerated from release 1.4's netlist. The slices' chains are unchanged.
+
+The spare clusters hold ten each of NAND2x1, NOR2x1, XOR2x1 and XNOR2x1 more
+than release 1.2's, at the same places.
+
 Changes since release 1.2
 -------------------------
 

@@ -680,3 +680,65 @@ Not run with the new tests: the four-lane build, which the locked
 ``make bench`` list cannot take, and any metastability case. The phase sweep
 gives the same table for seeds 1 to 4. A saturated read during traffic, or
 with a miss at its serving edge, is not tried.
+
+Second top revision
+-------------------
+
+Release 1.4 has release 1.3's function, so the bench is release 1.3's (the
+frozen bench with both bench patches), run on the RTL by sign-off ``bench``
+and on the revision's final netlists by ``gatesim`` and by the own checks
+(``make revision2-CHECK``). The change's own runs on the final netlist are
+``make revision2-read-clear-netlist``. The layout's own checks are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - seen to fail
+   * - ``make revision2-group-arrival``
+     - at SS and at FF, each in a run of its own, on the routed top with the
+       slices' trees from their views: each register group within 10 ps of
+       its planned arrival and with a spread of at most 30 ps, and a spread
+       of at most 100 ps across the hierarchy; both means and the port
+       registers' distance from sign-off's mean are printed
+     - its self-test plans G_merge_0 40 ps late, drops G_out from the plan
+       and names a missing parasitics file, and passes only when each of the
+       three fails as expected
+   * - ``make revision2-group-arrival-steps``
+     - the same report on the route stage's database and on the first ECO
+       pass's, with the extraction that follows each
+     - as above
+   * - ``make revision2-row-hold``, ``revision2-row-hold-cts``
+     - hold at FF by row for S4 to T2, T2 to T3 and T2 to the counters, and
+       of the inputs (a record)
+     -
+   * - ``make revision2-scan-test``
+     - the shift run through all 40 chains of the final netlists; the tracer
+       passes a lockup latch from D to Q without counting it, and fails a
+       latch that is not clocked from its launching flop's net or that does
+       not follow a flop
+     - the slice's cut-chain self-test; a latch moved onto another leaf and
+       a latch swapped for another cell, each made to fail once on a copy of
+       the netlist
+   * - ``make revision2-equiv``
+     - the final top, chains reordered and lockup latches in, against the
+       patched RTL, the slices compared at their pins, ``scan_en`` and
+       ``test_mode`` at 0
+     - ``make revision2-equiv-selftest`` runs the same job on release 1.2's
+       top, which must differ
+   * - ``make revision2-trunks``
+     - at most 10% of the planned repeaters' trunk wire outside M5 to M7
+     - its self-test runs it on release 1.2's top (33% outside) and must fail
+   * - ``make revision2-spares``, ``revision2-spare-dry-map``
+     - release 1.2's spare checks (leaves, chains, ties, prefix) and the 1.1
+       change mapped onto the new north cluster
+     - the spare check's self-test, as for release 1.2
+   * - ``make revision2-groups``, ``revision2-top-power``
+     - the repair groups and the top's own power (records)
+     -
+
+The latency plan is built by the tree and removed with it, so no constraint
+of sign-off carries it; the group arrival report is what holds the plan. The
+lockup latches are allowed under sign-off's ``structure`` check by their
+prefix (``lockup_*``), and sign-off's ``slack`` times them in shift.
