@@ -409,8 +409,8 @@ numbered on from the table above as 32 to 37.
      - serious
      - G_out takes no offset, row 3 and the shared T2 bits take none and are
        padded on S4 to T2, and each other row's advance is held to its
-       shortest T2 to T3 and T2 to counter hold path, but for row 2, whose
-       extra 5.5 ps is padded on T2 to T3 (the plan's latency plan).
+       shortest T2 to T3 and T2 to counter hold path on the trial tree (the
+       plan's latency plan, which shows row 2's margin on both trees).
      - ``make revision2-row-hold`` and ``revision2-row-hold-cts`` (hold at FF
        by row on the trial tree and on the routed top, in the revision's run
        record)

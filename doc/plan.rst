@@ -992,55 +992,64 @@ north end.
      - 1,056 (70 of them on ``apb_clk``)
      - 0 / 0
 
-The offsets come from the trial tree of release 1.2 and of this revision's
-cts stage, on estimated wires before hold repair, at FF:
+The offsets come from the trial trees: release 1.2's tree with no advance,
+and this revision's cts stage with the plan, both on estimated wires before
+hold repair, at FF (``make revision2-row-hold-cts``):
 
-.. list-table:: worst hold slack at FF by row (ps)
+.. list-table:: worst hold slack at FF by row before repair (ps)
    :header-rows: 1
 
    * - row
      - S4 to T2, no advance
      - T2 to T3, no advance
      - T2 to counters, no advance
-     - S4 to T2, 14 ps advance
-     - T2 to T3, 14 ps advance
+     - S4 to T2, planned
+     - T2 to T3, planned
+     - T2 to counters, planned
    * - 0
      - 12.0
      - 131.5
      - 86.9
-     - 22.2
-     - 117.3
+     - 15.5
+     - 131.7
+     - 84.6
    * - 1
      - 11.8
      - 76.0
      - 136.1
-     - 12.2
-     - 54.0
+     - 14.4
+     - 67.5
+     - 110.1
    * - 2
      - 10.7
      - 18.5
      - 166.7
-     - 21.0
-     - -3.1
+     - 14.7
+     - 17.3
+     - 163.2
    * - 3
      - 10.1
      - 16.2
      - 158.5
-     - 5.3
-     - -2.4
+     - -1.4
+     - 11.7
+     - 155.6
 
 S4 to T2 misses the route stage's 10 ps hold margin on every row, and on
 extracted wires by up to 14 ps. An advance a of a row moves its S4 to T2 slack
 up by a and its T2 to T3 and T2 to counter slack down by a, so a row may take
-no more than its shortest outgoing path less the margin allows: 121 ps for
-row 0, 66 ps for row 1, 8.5 ps for row 2 and 6.2 ps for row 3. Row 3 and the
-shared bits stand beside T3 and take none; S4 to T2 is padded there. Rows 0
-and 1 take 14 ps at FF, the S4 to T2 deficit. Row 2 takes the same 14 ps,
-5.5 ps more than its T2 to T3 paths allow, so those paths are padded: an
-advance of 7 ps at FF for row 2 was tried and moved 236 hold cells from T2 to
-T3 onto S4 to T2 and added 128 at the inputs (the revision's run record). The
-offset is built at SS, where the tree builder works, as 20 ps, which the
-tree's cells scale to 14 ps at FF.
+no more than its shortest outgoing path less the margin allows: on release
+1.2's tree 121 ps for row 0, 66 ps for row 1, 8.5 ps for row 2 and 6.2 ps for
+row 3. Row 3 and the shared bits stand beside T3 and take none; S4 to T2 is
+padded there. Rows 0 to 2 take 14 ps at FF, the S4 to T2 deficit. That is
+5.5 ps more than release 1.2's tree allows row 2, but on this revision's own
+trial tree row 2's T2 to T3 still reads +17.3 ps with the advance, over the
+margin; an advance of 7 ps at FF for row 2 was also laid out and moved 236
+hold cells from T2 to T3 onto S4 to T2 and added 128 at the inputs (the
+revision's run record). The offset is built at SS, where the tree builder
+works, as 20 ps, which the tree's cells scale to about 14 ps at FF on
+estimated wires; on the routed top the merge groups read 8 to 11 ps early at
+FF, within the report's 10 ps of the plan.
 
 The tree builds the plan with its own clock cells: each G_merge_0 to G_merge_2
 flip-flop's clock pin gets the planned latency before the tree is built, and
