@@ -1044,8 +1044,8 @@ row 3. Row 3 and the shared bits stand beside T3 and take none; S4 to T2 is
 padded there. Rows 0 to 2 take 14 ps at FF, the S4 to T2 deficit. That is
 5.5 ps more than release 1.2's tree allows row 2, but on this revision's own
 trial tree row 2's T2 to T3 still reads +17.3 ps with the advance, over the
-margin; an advance of 7 ps at FF for row 2 was also laid out and moved 236
-hold cells from T2 to T3 onto S4 to T2 and added 128 at the inputs (the
+margin. An advance of 7 ps at FF for row 2, laid out together with a lower
+edge limit for the cures, ended with 977 hold cells against 849 (the
 revision's run record). The offset is built at SS, where the tree builder
 works, as 20 ps, which the tree's cells scale to about 14 ps at FF on
 estimated wires; on the routed top the merge groups read 8 to 11 ps early at
