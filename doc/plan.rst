@@ -1121,11 +1121,12 @@ Each class is mended at its cause:
   it, the repair's incremental route cleared the 87 overflows that it met in
   its own passes, and on the routed top 99.8% of the trunk wire lies on M5 to
   M7 (29% on M3 in release 1.2);
-* stage length: the nets from data inputs to a slice, which cross most of
-  the die, take planned repeaters like the spine's buses, the port's own
-  buffer standing in for the first one, and the timing ECO makes these
-  repeaters BUFx6f, whose stage of 100 um on M5 ends at 45 ps where BUFx4's
-  is at the limit;
+* stage length: the nets between data ports and slices, which cross most of
+  the die, take planned repeaters like the spine's buses (48 behind inputs,
+  the port's own buffer standing in for the first one, and 72 before
+  outputs), and the timing ECO makes the repeaters behind inputs BUFx6f,
+  whose stage of 100 um ends at 43 ps on M7 where BUFx4's reaches 72 ps on
+  M5;
 * port buffers are LVT, since SLVT bought their paths nothing, apart from
   ``pix_valid``, ``flt_ready`` and ``scan_in``; the design repair takes its
   buffers from LVT and RVT.

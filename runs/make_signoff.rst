@@ -299,3 +299,52 @@ signoff_tcf_miss_read_clear.txt); its frozen check judged and passed 24 items.
 Every figure equals release 1.3's: ``--record`` wrote the same figures of both
 levels, and runs/signoff.csv is unchanged. The change's sign-off took 50 minutes here
 and 43 minutes in release 1.3's run.
+
+Release 1.4
+-----------
+
+``make signoff`` now builds release 1.4 by default: the slice and the second
+top revision to GDS, the whole sign-off of the slice and of the revision,
+every own check on the revision's layout with its equivalence proof, group
+arrival, row hold, trunk layers, repair groups, spare checks, dry mapping and
+the top's power, and the hand-off. ``RELEASE=1.3`` builds release 1.3.1, and
+``RELEASE=1.2``, ``1.1`` and ``1.0`` the earlier releases. It ran once on a
+fresh clone of 8350361 with an empty build/ and an empty ``HOME``, with
+``SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``, and passed in 90 minutes:
+
+.. code-block:: text
+
+   layout: pass (5 min) wrote build/tcf_revision2/final/tcf.gds with 192 cells
+   signoff_tcf_slice: pass (12 min) PASS: setup +62.8 ps, hold +9.6 ps, skew +14.0 ps, ir 0.320%, power 23.3 mW
+   signoff_tcf_revision2: pass (52 min) PASS: setup +35.7 ps, hold +10.3 ps, skew +32.0 ps, ir 1.172%, power 204.7 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 2.75% of all cells, top 10.85%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 9.5% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 1.865% against 3%
+   ir-report: pass (4 min) ir-report: pass, VDD 1.580%, VSS 1.423% (limit 3.0%)
+   flat-timing: pass (0 min) worst setup +29.29 ps, hold +9.57 ps, skew 37.0 ps
+   equiv: pass (0 min) revision equivalence: pass
+   equiv-selftest: pass (2 min) change equivalence self-test: pass
+   read-clear-netlist: pass (0 min) read-clear netlist: pass
+   group-arrival: pass (0 min) group arrival: pass
+   group-arrival-selftest: pass (0 min) group arrival self-test: pass
+   row-hold: pass (0 min)   3   u_slice3 u_slice7          14.8         15.9            116.5
+   trunks: pass (0 min) trunk layers: pass, 0.2% outside M5,M6,M7 (limit 10%)
+   trunks-selftest: pass (0 min) trunk layers self-test: pass
+   repair-groups: pass (0 min) top cells 23741 with 1644 spare cells, 4838 long-wire buffers
+   spares: pass (0 min) spares: pass
+   spare-dry-map: pass (2 min) the 1.1 change fits in the north cluster, with 106 spares left (7 flop, 52 inverter, 1 buffer, 5 AND-OR 4-in, 1 OR-AND 3-in, 1 OR-AND 4-in, 5 OR, 14 NAND/NOR, 20 XOR)
+   top-power: pass (0 min) workload       18.6380     0.1615            18.4765         1644
+   handoff: pass (6 min) 21 files in build/handoff
+   make signoff: PASS after 90 min
+
+The revision's sign-off passed 29 checks with none open (runs/
+signoff_tcf_revision2.txt), its goals among them: cell area 3,470.65 um2,
+setup +35.7 ps and hold +10.3 ps. ``--record`` added the revision's 18
+figures to runs/signoff.csv; the slice's equal release 1.0's. The long-wire
+figure of the repair groups step counts every buffer on a tree over 100 um,
+the planned repeaters and port buffers included. The build also laid out
+release 1.0's top and release 1.2's revision for the dry mapping and the
+equivalence self-test, and both final DEFs equal release 1.3.1's.

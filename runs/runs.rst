@@ -342,3 +342,33 @@ file named.
      - 0 (router), drc PASS
      - 3,948 (own cells with spares)
      - release_1_3_1.rst
+   * - second top revision, first layout (delay cells, latency plan, scan order)
+     - before 6a65f3a
+     - final
+     - +21.5 (layout)
+     - 0
+     - +9.6 (layout)
+     - 0
+     - 0 (router)
+     - 3,715 (own cells with spares)
+     - top_revision2.rst
+   * - second top revision, candidate before the timing ECO's port repeaters
+     - 8348837
+     - sign-off slack, clocks, electrical
+     - +20.8
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 3,468 (own cells with spares)
+     - top_revision2.rst
+   * - make signoff, clean checkout: release 1.4
+     - 8350361
+     - SIGNOFF PASS (29, goals 6 of 6); slice SIGNOFF PASS
+     - +35.7
+     - 0
+     - +10.3
+     - 0
+     - 0 (router), drc PASS
+     - 3,471 (own cells with spares)
+     - make_signoff.rst, top_revision2.rst

@@ -71,6 +71,24 @@ tcf_revision,setup_slack_ns,0.039553
 tcf_revision,synth_cells,13864
 tcf_revision,timed_endpoints,32100
 tcf_revision,wire_length_um,404576
+tcf_revision2,bench_bist_macros,32
+tcf_revision2,bench_frame_cycles,1035
+tcf_revision2,bench_idle_end_ns,9155
+tcf_revision2,bench_idle_start_ns,3497
+tcf_revision2,bench_latency_cycles,11
+tcf_revision2,cell_area_um2,3470.65
+tcf_revision2,core_area_um2,153858
+tcf_revision2,die_area_um2,154232
+tcf_revision2,excepted_endpoints,930
+tcf_revision2,exceptions,14
+tcf_revision2,hold_slack_ns,0.010336
+tcf_revision2,max_delays_ns,0.943
+tcf_revision2,period_ns,0.943
+tcf_revision2,power_mw,204.676
+tcf_revision2,setup_slack_ns,0.035664
+tcf_revision2,synth_cells,13840
+tcf_revision2,timed_endpoints,32139
+tcf_revision2,wire_length_um,387221
 tcf_slice,bench_bist_macros,32
 tcf_slice,bench_frame_cycles,1035
 tcf_slice,bench_idle_end_ns,9155

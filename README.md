@@ -9,114 +9,114 @@ SS, 0.63 V, 100 C). The specification is doc/plan.rst, the port and register
 behaviour doc/interface.rst, integration notes doc/integration.rst, the test
 plan doc/testplan.rst.
 
-This is release 1.3.1: release 1.3's layout, signed off in full. Release 1.3
-is a change of release 1.2's routed top in metal alone, in which a read of
-`RESEND_MISS` returns the count and clears it and `ID` reads 0x5443_4603
-(doc/interface.rst, Registers; doc/plan.rst, Metal-only change). Four spare
-cells of the north cluster take the new gates, no cell is added, removed,
-moved or resized, and only the masks V1, M2, V2 and M3 change. The change is a
-script of pin connections on release 1.2's database, with the changed nets
-routed on M2 and M3 alone (flow/change/, runs/eco_miss_read_clear.rst).
-Release 1.3.1 changes no design file, layout script or setting, RTL or bench:
-the change's sign-off configuration keeps M1 frozen and names the twelve nets
-of the change's VIA12 landings in the frozen check's exception list, `make
-signoff` now requires the change's SIGNOFF PASS, and CI runs its parts side by
-side (runs/release_1_3_1.rst, runs/ci.rst). Release 1.2 laid out
-the top again with the function of release 1.1 (the count snapshot) and the
-slice of release 1.0, with two clusters of 1,554 spare cells in the spine
-(doc/plan.rst, Top revision).
+This is release 1.4, the second top revision: release 1.3's function (1.0's
+RTL with the count snapshot and read-clear patches, `ID` 0x5443_4603) laid out
+again, with the slice, die, pins, grid, clocks and constraints of release 1.2
+(doc/plan.rst, Second top revision). The top's registers are clocked by a
+latency plan by register group, which the tree builds: the T2 merge bits of
+rows 0 to 2 arrive 20 ps early at SS. The scan chains are ordered by clock
+leaf, with 13 lockup latches where a chain leaves an early group. The planned
+repeaters' trunks are held to M5 to M7, drivers are sized ahead of the route
+stage's crosstalk repair, and hold repair takes delay cells
+(flow/revision2/, runs/top_revision2.rst). Release 1.3.1 was release 1.3's
+metal-only change of release 1.2's top, signed off in full; `make signoff
+RELEASE=1.3` still builds it.
 
-The figures below come from `make signoff` on a clean checkout of commit
-bfa7526 with an empty build and an empty `HOME`, in one call of 83 minutes,
-with `--record` (runs/make_signoff.rst), and the release run on that build.
-Later commits touch only records and documents.
+The release 1.4 figures below come from `make signoff` on a clean checkout of
+commit 8350361 with an empty build and an empty `HOME`, in one call of
+90 minutes, with `--record` (runs/make_signoff.rst), and the release run
+on that build. Later commits touch only records and documents. The release
+1.3.1 column is that release's record.
 
-![routed top level of release 1.3.1 (release 1.3's layout)](runs/tcf_change_route.png)
+![routed top level of release 1.4](runs/tcf_revision2_final.png)
 
 ## Targets and results
 
-| target | limit | release 1.3.1 | release 1.2 | run |
+| target | limit | release 1.4 | release 1.3.1 | run |
 |---|---|---|---|---|
 | frame of 1,024 beats, first input to last output | 1,038 cycles | 1,035 | 1,035 | sign-off `bench` (workload run) |
 | port-to-port latency without contention | 14 cycles | 11 | 11 | sign-off `bench` |
-| setup at SS, slice / top (extracted, 5% OCV) | 0 ps; revision and change +30 ps | +62.8 / +39.8 ps | +62.8 / +39.6 ps | sign-off `slack` (estimate on memory paths) |
-| hold at FF, slice / top | 0 ps; revision and change +8 ps | +9.6 / +9.0 ps | +9.6 / +9.0 ps | sign-off `slack` (estimate on memory paths) |
-| flat setup / hold across both levels | 0 ps; change +10 / +8 ps (revision +15 / +8) | +10.48 / +8.89 ps | +10.48 / +8.89 ps (under the revision's +15) | `make change-flat-timing` |
-| clock skew across the hierarchy | 100 ps; revision and change 50 ps | 38.6 ps | 38.6 ps | `make change-flat-timing` |
-| cells added, removed, resized, moved | change 0 | 0, 0, 0, 0 | | sign-off `frozen` |
-| sign-off verdict, slice / change / change's release run | SIGNOFF PASS | PASS / PASS / PASS | PASS / OPEN / FAIL, both on its cell area goal | sign-off, `--release` |
-| changed masks | change 4 (V1, M2, V2, M3) | 4: V1, M2, V2, M3 (M1 and every other layer unchanged) | | `make change-masks`; sign-off `frozen` (M1 frozen, its 12 via landings excepted) |
-| spare cells taken / nets routed again | change 30 / 200 | 4 / 14 | | `make change-spares`, sign-off `frozen` |
-| top's own standard-cell power at the workload (TT) | change: within 0.1 mW of 1.2; revision: no higher than 1.1 | 19.90 mW (19.9023 against 19.9019), 0.16 mW of it in the spares | 19.90 mW (over 1.1's 17.46) | `make change-top-power` |
-| SLVT share of cells (final netlists) | 35%; revision: top no higher than 1.1 | top 14.53%, total 4.00% | top 14.53% (over 1.1's 13.82%), total 4.00% | `make change-vt-share` |
-| static IR drop at 1.25 x peak, both levels | 3% per rail | VDD 1.58%, VSS 1.42% | VDD 1.58%, VSS 1.42% | `make change-ir-report` (estimate: memories at 3 mW) |
-| the same from sign-off's drops x 1.25 | 3% per rail | VDD 1.86%, VSS 1.72% | VDD 1.86%, VSS 1.72% | `make change-ir-total` |
+| setup at SS, slice / top (extracted, 5% OCV) | 0 ps; revisions +30 ps | +62.8 / +35.7 ps | +62.8 / +39.8 ps | sign-off `slack` (estimate on memory paths) |
+| hold at FF, slice / top | 0 ps; revisions +8 ps | +9.6 / +10.3 ps | +9.6 / +9.0 ps | sign-off `slack` (estimate on memory paths) |
+| flat setup / hold across both levels | 0 ps; revision +15 / +8 ps | +29.29 / +9.57 ps | +10.48 / +8.89 ps | `make revision2-flat-timing` |
+| clock skew across the hierarchy | 100 ps | 37.0 ps | 38.6 ps | `make revision2-flat-timing` |
+| clock arrival by register group | each group within 10 ps of its plan, spread 30 ps | every group within its plan: merge rows 0 to 2 at -21 to -24 ps at SS and -8 to -11 ps at FF (plan -20 / -14), the rest within 7 ps of 0; spreads at most 18.3 ps | | `make revision2-group-arrival` |
+| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / (release run below) | PASS / PASS / PASS | sign-off, `--release` |
+| top's own cells after layout, spares apart | revision 22,500 | 22,097 (and 1,644 spares) | 28,258 | `make revision2-groups` |
+| top's own cell area, spares included | revision 3,475.84 um2 (goal) | 3,470.65 um2 | 3,948.18 um2 | sign-off `placement`, `goals` |
+| hold buffers and delay cells (scan paths) | revision 1,500 (300) | 716 (124) | 4,771 (1,275) | `make revision2-groups` |
+| route-stage crosstalk cures | revision 2,200 | 2,684 | 4,450 | runs/top_revision2.rst |
+| other repair buffers on trees over 100 um | revision 500 | 1,147 | about 1,010 | runs/top_revision2.rst |
+| lockup latches and tree offset cells | revision 250 | 13 latches, no offset cell beyond the tree (315 clock cells against 367) | none | `make revision2-groups`, scan order report |
+| top's own standard-cell power at the workload (TT) | revision 17.46 mW | 18.64 mW (0.16 mW of it in the spares) | 19.90 mW | `make revision2-top-power` |
+| SLVT share of cells (final netlists) | 35%; revision: top 13.82% | top 10.85%, total 2.75% | top 14.53%, total 4.00% | `make revision2-vt-share` |
+| planned repeaters' trunk wire outside M5 to M7 | revision 10% | 0.2% | 33% (29% on M3) | `make revision2-trunks` |
+| static IR drop at 1.25 x peak, both levels | 3% per rail | VDD 1.58%, VSS 1.42% | VDD 1.58%, VSS 1.42% | `make revision2-ir-report` (estimate: memories at 3 mW) |
+| the same from sign-off's drops x 1.25 | 3% per rail | VDD 1.87%, VSS 1.72% | VDD 1.86%, VSS 1.72% | `make revision2-ir-total` |
 | static IR drop at the peak, top's share | 1.6% | 1.17% | 1.17% | sign-off `ir` |
-| idle standard-cell power | 15% of full load | 9.3% (7.64 of 82.18 mW) | 9.3% | `make change-idle-power` |
-| memory BIST on the final netlists | all 32 pass | 32 pass | 32 pass | `make change-bist-netlist`, sign-off `gatesim` |
-| top's own cells (synthesis) | 30,000 | 13,840 | 13,864 | sign-off `size` |
-| top's own cells after layout, spares apart | revision 22,500 | 28,258 (and 1,554 spares, 4 of them taken) | 28,258 | release 1.2's `make revision-groups` |
-| top's own cell area, spares included | revision: no more than 1.1 | 3,948.18 um2 | 3,948.18 um2 | sign-off `placement` |
-| scan chains | 1,000 flip-flops, one clock each | unchanged: slice 4 x 548; top 6 x 650, 649, 70 | slice 4 x 548; top 6 x 650, 649, 70 | `make change-scan-test` |
+| idle standard-cell power | 15% of full load | 9.5% (7.69 of 80.95 mW) | 9.3% | `make revision2-idle-power` |
+| memory BIST on the final netlists | all 32 pass | 32 pass | 32 pass | `make revision2-bist-netlist`, sign-off `gatesim` |
+| top's own cells (synthesis) | 30,000 | 13,840 | 13,840 | sign-off `size` |
+| scan chains | 1,000 flip-flops, one clock each | slice 4 x 548; top 6 x 650, 649, 70, reordered, 13 lockup latches | slice 4 x 548; top 6 x 650, 649, 70 | `make revision2-scan-test` |
+| spare cells; the 1.1 change mapped onto the north cluster | fits | 1,644 (720 a cluster); fits, 106 left | 1,554; fits, 57 left | `make revision2-spares`, `revision2-spare-dry-map` |
 | DRC, LVS | no marker | both levels pass (sampled windows) | both levels pass | sign-off `drc`, `lvs` |
-| coverage, mutants (top) | 90%; 85% and 70% | lines 100%, branches 99.5%; mutants 96.7% and 90% | lines 100%, branches 99.5%; 96.7% and 90% | sign-off `coverage`, `mutants` |
+| coverage, mutants (top) | 90%; 85% and 70% | lines 100%, branches 99.5%; mutants 96.7% and 90% | lines 100%, branches 99.5%; mutants 96.7% and 90% | sign-off `coverage`, `mutants` |
 
-The change's targets are those of its plan (doc/plan.rst, Metal-only
-change): where a row gives several limits, the first is the specification's.
-Release 1.2's own missed targets (cell area, cells, long-wire buffers, power,
-SLVT share, flat setup of +15 ps) stay as the base's, since a metal-only
-change does not touch them; runs/top_revision.rst gives their causes. Figures
+Where a row gives several limits, the first is the specification's and the
+others are release 1.4's targets (doc/plan.rst, Second top revision). Figures
 marked as estimates rest on the memories' typical-only Liberty view or on the
-stated memory power of 3 mW. The release 1.2 column is that release's record
-(runs/make_signoff.rst).
+stated memory power of 3 mW.
 
 ## State
 
-Release 1.3.1 is signed off: SIGNOFF PASS at both levels and in the release
-run. From one `make signoff` on a clean checkout of
-bfa7526 the slice gave SIGNOFF PASS (29 checks) and the change's
-configuration SIGNOFF PASS (30 checks). Its frozen check judged 24 items and
-passed them all: the keep items (ports, pins, pin order, outline, placement,
-base layers, clock tree), every frozen layer with M1 among them, and the
-exception list, which names the twelve nets of the change's VIA12 landings
-(each on a pin that the change connects or leaves, all on the patch stage's
-touched list). The via's M1 enclosure lies inside the cell's own M1 pin, and
-the XOR of every layer of release 1.2's GDS and the change's
-(`make change-masks`) finds V1, M2, V2 and M3 changed and M1 and every other
-layer unchanged. The release run (`--release`) on that build gave SIGNOFF
-PASS in 43 minutes: 31 checks, the record (20 of 20) among them. Every own
-check passed on the change's layout, with the equivalence proof against the
-patched RTL, the mask XOR, the spare-use report and their self-tests, and the
-new bench runs on the final netlists. CI (`make ci`) ran alone on a clean clone of fb483c6 in 11.2
-minutes, its five parts side by side, within its 20-minute aim; run
-serially it took 22.2 minutes (runs/ci.rst).
+Release 1.4 is built by one `make signoff` on a clean checkout of 8350361
+with an empty build and an empty `HOME`, which passed in 90 minutes: the
+slice gave SIGNOFF PASS (29 checks) and the second revision's configuration
+SIGNOFF PASS (29 checks), its goals among them (cell area 3,470.65 um2
+against 3,475.84, setup +35.7 ps against +30, hold +10.3 ps against +8).
+Every own check passed on the revision's layout: the scan test through all
+40 chains of the reordered netlist and its 13 lockup latches, the
+equivalence proof of the final top against the patched RTL and its
+self-test, the four-state run, the SLVT share, BIST on all 32 macros, idle
+power, both IR figures, flat timing, the change's bench runs on the final
+netlist, the group arrival report at SS and FF and its self-test, the row
+hold report, the trunk layers and their self-test, the repair groups, the
+spare checks, the dry mapping of the 1.1 change onto the north cluster, the
+top's power and the hand-off (21 files).
 
-Every target of the change (doc/plan.rst, Metal-only change) is met: no cell
-added, removed, resized or moved; four masks changed; 4 spare cells taken and
-14 nets routed again; sign-off setup and hold +39.8 / +9.0 ps against +30 /
-+8; flat setup, hold and skew +10.48 / +8.89 / 38.6 ps against +10 / +8 / 50;
-the top's own power at the workload within 0.1 mW of release 1.2's. Release
-1.2's own missed targets stay as the base's (runs/top_revision.rst): long-wire
-buffers (5,332 against 2,300), the top's cells after layout (28,258 against
-22,500) and cell area (3,948.18 um2 against 3,475.84), the top's power over
-release 1.1's (19.90 against 17.46 mW), its SLVT share (14.53% against
-13.82%) and flat setup against the revision's +15 ps.
+Of release 1.2's targets, release 1.4 meets the cells after layout (22,097
+against 22,500), the cell area (3,470.65 against 3,475.84 um2), the SLVT
+share (10.85% against 13.82%), hold cells (716, 124 of them on scan paths,
+against 1,500 and 300), lockup latches and offset cells (13 against 250),
+sign-off setup and hold, flat setup and hold (+29.29 / +9.57 ps against
++15 / +8) and every clock arrival target. It misses three, each after the
+attempts in runs/top_revision2.rst: the top's power at the workload (18.64
+against 17.46 mW), the route stage's crosstalk cures (2,684 against 2,200)
+and the other repair buffers on trees over 100 um (1,147 against 500).
 
-Releases 1.2, 1.1 and 1.0 are still built by the same make: `make signoff
-RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` (or `ECO=`). Their scripts,
-settings and the frozen RTL are unchanged; the change reads release 1.2's
-final database as make rebuilds it. The hand-off of release 1.3.1 holds 21
-files; the slice's files are release 1.0's.
+Releases 1.3.1, 1.2, 1.1 and 1.0 are still built by the same make: `make
+signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` (or
+`ECO=`). Their scripts, settings and the frozen RTL are unchanged. The clean
+build of release 1.4 laid out release 1.0's top and release 1.2's revision
+again, for the dry mapping and a self-test, and their final DEFs equal
+release 1.3.1's byte for byte; the older releases' whole sign-offs were not
+run again.
 
 Open, and listed in the run records:
 
-* release 1.2's missed targets above, and its cell area goal in
-  signoff/pending;
+* release 1.4's missed targets: the top's power at the workload (18.64 mW (0.16 mW of it in the spares)
+  against 17.46 mW), the route stage's crosstalk cures (2,684 against 2,200)
+  and the other long-tree repair buffers (1,147 against 500), with their
+  causes and attempts in runs/top_revision2.rst;
+* row 2 of the merge bits takes an advance that release 1.2's tree did not
+  allow it, and its T2 to T3 paths are padded;
+* the group arrival report runs on the routed top and after each repair step
+  on routed wires, not on the cts stage's estimated ones;
 * the order-free window assumes synchronisers that resolve at the edge that
   samples them; one that resolves late widens it to the fifth to seventh
   edge, and the bench models no metastability;
-* the four-lane bench build runs none of the new tests, and a saturated read
-  during traffic is not tried;
+* the four-lane bench build runs none of the read-clear tests, and a
+  saturated read during traffic is not tried;
 * the mutation survivors that no port shows with eight compare lanes (three
   at the top, five at the slice, runs/mutants_yosys_read.rst and
   runs/mutants_slice.rst);
@@ -126,14 +126,14 @@ Open, and listed in the run records:
   the memories' power and every drop figure are estimates;
 * the top keeps the layout tool's crosstalk cures, because sign-off analyses
   no crosstalk that could show them unneeded;
-* the repeaters' layers of release 1.2 are reported and not held;
+* release 1.2's cell area goal stays in signoff/pending for `RELEASE=1.2`;
 * the protocol model's commit lands after the RTL's in the history.
 
 ## Hand-off
 
-`make handoff` writes build/handoff/ from the change's layout (release 1.3.1;
-`make handoff RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` write the earlier
-releases'): the GDS of the slice and of the top (merged, eight slices inside),
+`make handoff` writes build/handoff/ from the second revision's layout
+(release 1.4; `make handoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and
+`RELEASE=1.0` write the earlier releases'): the GDS of the slice and of the top (merged, eight slices inside),
 the LEF and the SS, TT and FF Liberty of both levels, the final netlist and
 SPEF of each level (the kit has one extraction rule set), the SDC of each
 level in each mode (func, shift, bist), and the static drop report at the
@@ -146,14 +146,20 @@ rests on an estimate.
 
     make ci            # the test command: sign-off's function checks (and the ECO's and the
                        # change's bench), the slice flow through placement with its gate,
-                       # equivalence, floorplan checks, the revision placed with its floorplan
-                       # check, and the early constraint checks of both levels and the revision,
-                       # in five lanes side by side (logs in build/ci/)
-    make signoff       # from a clean checkout: the slice, the revised top and the change to
-                       # GDS, the sign-off of the slice and of the change, every own check on
-                       # the change and the hand-off; RELEASE=1.2 builds release 1.2 (the top
-                       # revision), RELEASE=1.1 release 1.1 and RELEASE=1.0 (or ECO=) release 1.0
+                       # equivalence, floorplan checks, both top revisions placed, and the early
+                       # constraint checks of both levels and both revisions, in five lanes side
+                       # by side (logs in build/ci/)
+    make signoff       # from a clean checkout: the slice and the second revision to GDS, the
+                       # sign-off of both, every own check on the revision and the hand-off;
+                       # RELEASE=1.3 builds release 1.3.1 (the metal-only change), RELEASE=1.2
+                       # release 1.2, RELEASE=1.1 release 1.1 and RELEASE=1.0 (or ECO=) 1.0
     make handoff       # the hand-off views of both levels in build/handoff/
+    make revision2-gds # the second revision: floorplan, grid, scan and spares, placement,
+                       # stitch, repeaters, tree with the latency plan, scan order, route,
+                       # timing ECO, final, GDS
+    make revision2-signoff revision2-equiv revision2-group-arrival revision2-row-hold
+    make revision2-trunks revision2-spares revision2-spare-dry-map revision2-groups
+    make revision2-top-power revision2-group-map revision2-CHECK   # own checks on release 1.4
     make change-gds    # the metal-only change on release 1.2's routed top: patch, route, final, GDS
     make change-signoff change-equiv change-masks change-spares change-read-clear-netlist
     make change-top-power change-map change-CHECK   # own checks on the change (CHECK as below)
@@ -167,8 +173,8 @@ rests on an estimate.
     make model         # the protocol models (installs rumur; outside CI)
     make tcf_slice-gds tcf-gds        # both levels of release 1.0 to GDS
     make scan-test vt-share bist-netlist idle-power ir-total ir-report flat-timing
-                       # the own checks of release 1.0; revision-CHECK and change-CHECK run
-                       # each on 1.2 and 1.3
+                       # the own checks of release 1.0; revision-CHECK, change-CHECK and
+                       # revision2-CHECK run each on 1.2, 1.3 and 1.4
 
 build/ holds every result and is rebuilt by make from the committed files.
 
