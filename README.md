@@ -25,8 +25,10 @@ RELEASE=1.3` still builds it.
 The release 1.4 figures below come from `make signoff` on a clean checkout of
 commit 8350361 with an empty build and an empty `HOME`, in one call of
 90 minutes, with `--record` (runs/make_signoff.rst), and the release run
-on that build. Later commits touch only records and documents. The release
-1.3.1 column is that release's record.
+on that build. Later commits add the picture of the register groups and the
+arrival report after each repair step (make targets and scripts that change
+no stage) and touch records and documents. The release 1.3.1 column is that
+release's record.
 
 ![routed top level of release 1.4](runs/tcf_revision2_final.png)
 
@@ -89,10 +91,11 @@ against 22,500), the cell area (3,470.65 against 3,475.84 um2), the SLVT
 share (10.85% against 13.82%), hold cells (716, 124 of them on scan paths,
 against 1,500 and 300), lockup latches and offset cells (13 against 250),
 sign-off setup and hold, flat setup and hold (+29.29 / +9.57 ps against
-+15 / +8) and every clock arrival target. It misses three, each after the
-attempts in runs/top_revision2.rst: the top's power at the workload (18.64
-against 17.46 mW), the route stage's crosstalk cures (2,684 against 2,200)
-and the other repair buffers on trees over 100 um (1,147 against 500).
++15 / +8) and every clock arrival target. It misses three
+(runs/top_revision2.rst): the route stage's crosstalk cures (2,684 against
+2,200) and the other repair buffers on trees over 100 um (1,147 against 500),
+after four mends of the cures' causes, and the top's power at the workload
+(18.64 against 17.46 mW), at which no attempt aimed beyond the SLVT share.
 
 Releases 1.3.1, 1.2, 1.1 and 1.0 are still built by the same make: `make
 signoff RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` (or
@@ -104,10 +107,10 @@ run again.
 
 Open, and listed in the run records:
 
-* release 1.4's missed targets: the top's power at the workload (18.64 mW (0.16 mW of it in the spares)
-  against 17.46 mW), the route stage's crosstalk cures (2,684 against 2,200)
-  and the other long-tree repair buffers (1,147 against 500), with their
-  causes and attempts in runs/top_revision2.rst;
+* release 1.4's missed targets: the top's power at the workload (18.64 mW,
+  0.16 mW of it in the spares, against 17.46 mW), the route stage's crosstalk
+  cures (2,684 against 2,200) and the other long-tree repair buffers (1,147
+  against 500), with their causes and attempts in runs/top_revision2.rst;
 * row 2 of the merge bits takes an advance that release 1.2's tree did not
   allow it, and its T2 to T3 paths are padded;
 * the group arrival report runs on the routed top and after each repair step
