@@ -25,6 +25,11 @@ its exit.
      - five lanes side by side, release 1.3.1's records and README added
      - 674 s (11.2 min)
      - passed
+   * - 2712439
+     - five lanes side by side, the early lane also placing release 1.4 and
+       running its early checks
+     - 983 s (16.4 min)
+     - passed
 
 Release 1.3's 23 minutes were measured while ``make signoff`` shared the
 machine.
@@ -75,3 +80,19 @@ fail.
 The flow checks and early constraint checks are now the longest lane: on two
 cores the three early runs took 142, 116 and 246 s, against 60, 44 and 108 s
 on eight in the serial run.
+
+Lanes with release 1.4 (2712439)
+--------------------------------
+
+The early lane now also lays release 1.4 out to its placement (the change's
+synthesis first) and runs the second revision's early checks on it, which
+makes it 308 s longer; it stays the longest lane, within the aim.
+
+.. code-block:: text
+
+   ci lane ci-function-top: passed in 461 s
+   ci lane ci-function-slice: passed in 9 s
+   ci lane ci-function-eco: passed in 327 s
+   ci lane ci-function-change: passed in 397 s
+   ci lane ci-early: passed in 975 s
+   ci: 5 passed, 0 failed, 981 s

@@ -348,3 +348,8 @@ figure of the repair groups step counts every buffer on a tree over 100 um,
 the planned repeaters and port buffers included. The build also laid out
 release 1.0's top and release 1.2's revision for the dry mapping and the
 equivalence self-test, and both final DEFs equal release 1.3.1's.
+
+The release run (``--release``) of the revision's configuration on that build
+took 50 minutes and gave SIGNOFF PASS with 30 checks, the record among them
+(20 of 20 figures within 2%), with nothing open (runs/
+signoff_tcf_revision2_release.txt).

@@ -372,3 +372,13 @@ file named.
      - 0 (router), drc PASS
      - 3,471 (own cells with spares)
      - make_signoff.rst, top_revision2.rst
+   * - release run, release 1.4
+     - 8350361
+     - SIGNOFF PASS (30, record 20 of 20)
+     - +35.7
+     - 0
+     - +10.3
+     - 0
+     - 0 (router), drc PASS
+     - 3,471 (own cells with spares)
+     - make_signoff.rst, top_revision2.rst

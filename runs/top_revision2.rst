@@ -70,6 +70,9 @@ Results
        both corners; 31.8 ps across the hierarchy at SS, 23.7 ps at FF
      - met
 
+The release run on that build gave SIGNOFF PASS with 30 checks, the record
+(20 of 20) among them (runs/signoff_tcf_revision2_release.txt).
+
 Causes
 ------
 

@@ -43,7 +43,7 @@ release's record.
 | flat setup / hold across both levels | 0 ps; revision +15 / +8 ps | +29.29 / +9.57 ps | +10.48 / +8.89 ps | `make revision2-flat-timing` |
 | clock skew across the hierarchy | 100 ps | 37.0 ps | 38.6 ps | `make revision2-flat-timing` |
 | clock arrival by register group | each group within 10 ps of its plan, spread 30 ps | every group within its plan: merge rows 0 to 2 at -21 to -24 ps at SS and -8 to -11 ps at FF (plan -20 / -14), the rest within 7 ps of 0; spreads at most 18.3 ps | | `make revision2-group-arrival` |
-| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / (release run below) | PASS / PASS / PASS | sign-off, `--release` |
+| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | sign-off, `--release` |
 | top's own cells after layout, spares apart | revision 22,500 | 22,097 (and 1,644 spares) | 28,258 | `make revision2-groups` |
 | top's own cell area, spares included | revision 3,475.84 um2 (goal) | 3,470.65 um2 | 3,948.18 um2 | sign-off `placement`, `goals` |
 | hold buffers and delay cells (scan paths) | revision 1,500 (300) | 716 (124) | 4,771 (1,275) | `make revision2-groups` |
@@ -84,7 +84,11 @@ power, both IR figures, flat timing, the change's bench runs on the final
 netlist, the group arrival report at SS and FF and its self-test, the row
 hold report, the trunk layers and their self-test, the repair groups, the
 spare checks, the dry mapping of the 1.1 change onto the north cluster, the
-top's power and the hand-off (21 files).
+top's power and the hand-off (21 files). The release run (`--release`) on
+that build gave SIGNOFF PASS in 50 minutes: 30 checks, the record (20 of 20)
+among them (runs/signoff_tcf_revision2_release.txt). CI (`make ci`) ran alone
+on a clean clone of 2712439 in 16.4 minutes, its five parts side by side,
+within its 20-minute aim (runs/ci.rst).
 
 Of release 1.2's targets, release 1.4 meets the cells after layout (22,097
 against 22,500), the cell area (3,470.65 against 3,475.84 um2), the SLVT
