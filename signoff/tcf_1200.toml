@@ -1,0 +1,28 @@
+# 1.2 GHz speed grade (release 1.5): the metal-only change's RTL synthesized at 833 ps and laid out by
+# the second revision's stages in the grade's build tree
+include = ["signoff/tcf_1200.limits.toml", "signoff/tcf_1200_common.toml"]
+design = "designs/tcf_1200.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/grade/build/change/miss_read_clear/synth/tcf.v"
+def = "$build/grade/build/tcf_revision2/final/tcf.def"
+gds = "$build/grade/build/tcf_revision2/final/tcf.gds"
+
+# a chain that passes from an early register group to a later one does so through a latch that
+# is open while the launching flop's leaf clock is low, so the bit moves half a shift cycle later
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "scan lockup latches, clocked from the launching flip-flop's leaf, where a chain leaves an advanced T2 merge group for a later group"
+
+# the grade's goals: setup at least 15 ps and hold at least 8 ps at 833 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
