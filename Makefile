@@ -5,11 +5,12 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-# the release that make signoff and make handoff build: 1.4 (the second top revision,
+# the release that make signoff and make handoff build: 1.5 (the 1.2 GHz speed grade, release
+# 1.4's layout at 833 ps in a folder of its own, flow/grade.mk), 1.4 (the second top revision,
 # flow/revision2.mk), 1.3 (the metal-only change on the top revision, flow/change.mk, signed off
 # as release 1.3.1), 1.2 (the top revision, flow/revision.mk), 1.1 (the count snapshot ECO on the
 # released top, flow/eco.mk) or 1.0. ECO= also gives 1.0.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 ifeq ($(RELEASE),1.0)
 ECO :=
 else
@@ -29,6 +30,7 @@ include flow/eco.mk
 include flow/revision.mk
 include flow/change.mk
 include flow/revision2.mk
+include flow/grade.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command. Its independent parts run side by side in
