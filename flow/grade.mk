@@ -21,9 +21,13 @@ grade-root:
 	    case $$entry in build|.git) continue;; esac; \
 	    cp -r $$entry $(GRADE_ROOT)/; \
 	done; \
-	grep -v -e '^#' -e '^$$' $(GRADE_OVERLAY) | while read -r path own; do \
+	grep -v -e '^#' -e '^$$' $(GRADE_OVERLAY) | while read -r path own added; do \
 	    [ -f $$own ] || { echo "grade-root: $$own is missing"; exit 1; }; \
-	    [ -f $(GRADE_ROOT)/$$path ] || { echo "grade-root: $$path is not in the checkout"; exit 1; }; \
+	    if [ "$$added" = new ]; then \
+	        [ ! -e $(GRADE_ROOT)/$$path ] || { echo "grade-root: $$path is in the checkout, and is marked new"; exit 1; }; \
+	    else \
+	        [ -f $(GRADE_ROOT)/$$path ] || { echo "grade-root: $$path is not in the checkout"; exit 1; }; \
+	    fi; \
 	    cp $$own $(GRADE_ROOT)/$$path; \
 	done; \
 	ln -sfn ../build $(GRADE_ROOT)/build; \
@@ -45,3 +49,65 @@ grade-handoff-copy: grade-root
 
 grade-%: grade-root
 	cd $(GRADE_ROOT) && $(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# The grade's reports on its routed levels, read in the checkout with the grade's constraints:
+# the worst setup paths of each level by class (scripts/path_classes.py), the SLVT cells by path
+# class, the slice's port budgets as the routed top sets them, and the slice's latency plan groups
+# at SS and FF. make grade-reports writes them all to $(GRADE_REPORTS).
+GRADE_REPORTS := $(GRADE_BUILD)/reports
+GRADE_SLICE_FINAL := $(GRADE_BUILD)/build/tcf_slice/final
+GRADE_TOP_FINAL := $(GRADE_BUILD)/build/tcf_revision2/final
+GRADE_VIEWS := $(GRADE_BUILD)/build/tcf_slice/views
+GRADE_CLASS_BELOW ?= 15
+GRADE_PATHS_slice := 400
+GRADE_PATHS_top := 2000
+
+# $(call grade_level_env,LEVEL): the level's name, database, parasitics and constraints
+grade_level_env = $(if $(filter slice,$(1)),LEVEL=tcf_slice DATABASE=$(GRADE_SLICE_FINAL)/tcf_slice.odb \
+    SPEF=$(GRADE_SLICE_FINAL)/tcf_slice.spef SDC=constraints/tcf_slice_1200.sdc,LEVEL=tcf \
+    DATABASE=$(GRADE_TOP_FINAL)/tcf.odb SPEF=$(GRADE_TOP_FINAL)/tcf.spef SDC=constraints/tcf_1200.sdc VIEW_DIR=$(GRADE_VIEWS))
+
+.PHONY: grade-reports grade-classes grade-vt-classes grade-budgets grade-slice-groups
+grade-reports: grade-classes grade-vt-classes grade-budgets grade-slice-groups
+
+grade-classes:
+	@mkdir -p $(GRADE_REPORTS)
+	set -o pipefail; for level in slice top; do \
+	    case $$level in slice) count=$(GRADE_PATHS_slice); env="$(call grade_level_env,slice)";; \
+	        *) count=$(GRADE_PATHS_top); env="$(call grade_level_env,top)";; esac; \
+	    env $$env REPORT=$(GRADE_REPORTS)/paths_$$level.txt COUNT=$$count THREADS=$(TOP_THREADS) \
+	        $(call top_layout_run,scripts/path_report.tcl,$(GRADE_REPORTS)/paths_$$level.log) > /dev/null || exit 1; \
+	    python3 scripts/path_classes.py $(GRADE_REPORTS)/paths_$$level.txt --below $(GRADE_CLASS_BELOW) \
+	        --level $$level > $(GRADE_REPORTS)/classes_$$level.txt || exit 1; \
+	    cat $(GRADE_REPORTS)/classes_$$level.txt; \
+	done
+
+grade-vt-classes:
+	@mkdir -p $(GRADE_REPORTS)
+	set -o pipefail; for level in slice top; do \
+	    env $$(if [ $$level = slice ]; then echo "$(call grade_level_env,slice)"; else echo "$(call grade_level_env,top)"; fi) \
+	        REPORT=$(GRADE_REPORTS)/vt_$$level.txt THREADS=$(TOP_THREADS) \
+	        $(call top_layout_run,scripts/vt_classes.tcl,$(GRADE_REPORTS)/vt_$$level.log) > /dev/null || exit 1; \
+	    cat $(GRADE_REPORTS)/vt_$$level.txt; \
+	done
+
+# the slice's mean register arrival from its own routed database, then every slice pin's time at
+# the routed top counted from it
+grade-budgets:
+	@mkdir -p $(GRADE_REPORTS)
+	set -o pipefail; env $(call grade_level_env,slice) \
+	    $(call top_layout_run,scripts/slice_mean.tcl,$(GRADE_REPORTS)/slice_mean.log) > /dev/null
+	set -o pipefail; mean=$$(sed -n 's/^slice mean arrival: \([-0-9.]*\) ps$$/\1/p' $(GRADE_REPORTS)/slice_mean.log); \
+	    [ -n "$$mean" ] || { echo "grade-budgets: no mean arrival in $(GRADE_REPORTS)/slice_mean.log"; exit 1; }; \
+	    env $(call grade_level_env,top) SLICE_MEAN=$$mean PERIOD=833 UNCERTAINTY=30 REPORT=$(GRADE_REPORTS)/slice_budgets.txt \
+	        THREADS=$(TOP_THREADS) $(call top_layout_run,scripts/slice_budgets.tcl,$(GRADE_REPORTS)/slice_budgets.log) > /dev/null
+	cat $(GRADE_REPORTS)/slice_budgets.txt
+
+grade-slice-groups:
+	@mkdir -p $(GRADE_REPORTS)
+	set -o pipefail; for corner in SS FF; do \
+	    env $(call grade_level_env,slice) PLAN=flow/grade/slice_corners.tcl CORNER=$$corner \
+	        REPORT=$(GRADE_REPORTS)/slice_groups_$$corner.txt \
+	        $(call top_layout_run,scripts/slice_groups.tcl,$(GRADE_REPORTS)/slice_groups_$$corner.log) > /dev/null || exit 1; \
+	    cat $(GRADE_REPORTS)/slice_groups_$$corner.txt; \
+	done
