@@ -54,12 +54,16 @@ if {$::MODE eq "shift"} {
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-    set_input_delay {*}$outside -max 500 $registered_inputs
+    # budgets rederived at 833 ps from the routed top's T1 to S0 and S4 to T2 paths (the grade's run
+    # record): inputs arrive by 232 ps after the slice's mean register arrival at worst, outputs
+    # are needed 473 ps before the next one, each taken with 20 ps in hand and rounded up
+    set_input_delay {*}$outside -max 260 $registered_inputs
     set_input_delay {*}$outside -min 20 $registered_inputs
     set_output_delay {*}$outside -max 500 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 
-    # adv comes from a top flip-flop beside the clock pin and feeds the root clock gates
-    set_input_delay {*}$outside -max 150 $gate_enable
+    # adv comes from a top flip-flop beside the clock pin and feeds the root clock gates; it arrives
+    # 219 ps before the slice's mean register arrival, so its budget is the 20 ps floor
+    set_input_delay {*}$outside -max 20 $gate_enable
     set_input_delay {*}$outside -min 20 $gate_enable
 }
