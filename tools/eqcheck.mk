@@ -74,3 +74,57 @@ revision2-eqcheck: revision2-final change-synth
 
 revision2-equiv: revision2-eqcheck
 revision2-equiv-selftest: change-eqcheck-selftest
+
+# the 1.2 GHz grade's final top (make grade-speed-equiv, run in the grade's folder) against release
+# 1.3's RTL: 1.0's with the count snapshot patches and the metal-only change's own, and none of the
+# grade's, so the proof covers the grade's restructured RTL too. The grade registers the scan
+# ports of the chains through the slices, so the slices' scan inputs come from those flops: the
+# reference leaves them as x, which any value may stand for (golden_x: dont_care), as the slice's
+# RTL reads no scan input. Its self-test runs the same job on a copy of the final netlist with one
+# lane input bit of a slice tied low.
+SPEED_EQCHECK_DIR = $(REVISION2_DIR)/eqcheck_speed
+SPEED_REFERENCE_PATCHES = $(ECO_PATCHES) eco/miss_read_clear/rtl.patch
+SPEED_FAULT_SLICE ?= u_slice3
+SPEED_FAULT_BIT ?= 17
+
+# $(call speed_eqcheck_run,FOLDER,NETLIST)
+define speed_eqcheck_run
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/release_1_3
+	cp -r rtl tb $(1)/release_1_3/
+	for patch in $(SPEED_REFERENCE_PATCHES); do \
+	    patch -d $(1)/release_1_3 -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > /dev/null || exit 1; \
+	done
+	mkdir -p $(1)/src
+	cp $(addprefix $(1)/release_1_3/rtl/,$(notdir $(CHANGE_FILES))) $(1)/src/
+	perl -pi -e 's/\.scan_in(\s*)\(scan_in\[\d+\*SLICE_CHAINS \+: SLICE_CHAINS\]\)/.scan_in$$1('"'"'x)/' $(1)/src/tcf.sv
+	test $$(grep -c "\.scan_in *( *'x)" $(1)/src/tcf.sv) -eq 8
+	gatesyn ref --top tcf $(addprefix --lib ,$(EQCHECK_LIBS)) --blackbox tcf_slice --remove-port scan_out \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(addprefix $(1)/src/,$(notdir $(CHANGE_FILES)))
+	$(scan_out_off) $(2) > $(1)/in/net.v
+	cp -r $(CHANGE_DIR)/synth/stages $(1)/in/stages
+	sed -e 's|@TOP@|tcf|g' -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	    -e 's|^clock: \[clk\]|clock: [clk, apb_clk]\ncontrol_rule: off|' -e 's|constants: {scan_en: 0}|constants: {scan_en: 0, test_mode: 0}|' \
+	    -e 's|^golden_x: free|golden_x: dont_care|' \
+	    tools/eqcheck.yaml > $(1)/job.yaml
+	grep -q '^golden_x: dont_care' $(1)/job.yaml
+endef
+
+.PHONY: speed-eqcheck speed-eqcheck-selftest speed-equiv speed-equiv-selftest
+speed-eqcheck: revision2-final change-synth
+	$(call speed_eqcheck_run,$(SPEED_EQCHECK_DIR),$(REVISION2_DIR)/final/tcf.v)
+	cd $$(realpath $(SPEED_EQCHECK_DIR)) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep 'Verdict' run.log; exit $$status
+	@echo "speed grade equivalence: pass"
+
+speed-eqcheck-selftest: revision2-final change-synth
+	@mkdir -p $(SPEED_EQCHECK_DIR)_selftest_netlist
+	python3 scripts/netlist_fault.py --instance $(SPEED_FAULT_SLICE) --pin lane_in --bit $(SPEED_FAULT_BIT) --value 0 \
+	    --out $(SPEED_EQCHECK_DIR)_selftest_netlist/tcf.v $(REVISION2_DIR)/final/tcf.v
+	$(call speed_eqcheck_run,$(SPEED_EQCHECK_DIR)_selftest,$(SPEED_EQCHECK_DIR)_selftest_netlist/tcf.v)
+	cd $$(realpath $(SPEED_EQCHECK_DIR)_selftest) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep 'Verdict' run.log; [ $$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' run.log
+	@echo "speed grade equivalence self-test: pass"
+
+speed-equiv: speed-eqcheck
+speed-equiv-selftest: speed-eqcheck-selftest
