@@ -34,15 +34,17 @@ include flow/grade.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command. Its independent parts run side by side in
-# five lanes, each a make of its own (scripts/ci_lanes.sh): the top's function checks, the
-# slice's, the ECO's bench, the change's bench, and the flow checks followed by the early
-# constraint checks, which read the slice's placement and the two top revisions' placements.
+# six lanes, each a make of its own (scripts/ci_lanes.sh): the top's function checks, the
+# slice's, the ECO's bench, the change's bench, the flow checks followed by the early
+# constraint checks, which read the slice's placement and the two top revisions' placements, and
+# the 1.2 GHz grade's flow and early checks.
 # The sign-off runs take 6, 4, 4, 4 and 2 cores, for about 15 in all while the benches run.
 SIGNOFF_JOBS ?= 8
 CI_TOP_JOBS ?= 6
 CI_BENCH_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
-CI_LANES := ci-function-top ci-function-slice ci-function-eco ci-function-change ci-early
+CI_GRADE_CPUS ?= 11-14
+CI_LANES := ci-function-top ci-function-slice ci-function-eco ci-function-change ci-early ci-grade
 .PHONY: ci ci-function ci-flow ci-early $(CI_LANES)
 ci:
 	BUILD=$(BUILD) MAKE="$(MAKE)" scripts/ci_lanes.sh $(CI_LANES)
@@ -78,6 +80,15 @@ ci-early: ci-flow
 	signoff run signoff/tcf_revision.toml --early $(BUILD)/tcf_revision/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_revision
 	$(MAKE) revision2-detail_place
 	signoff run signoff/tcf_revision2.toml --early $(BUILD)/tcf_revision2/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_revision2
+
+# the 1.2 GHz grade's flow checks and early checks at 833 ps, in a lane of its own: the slice's gate
+# and floorplan checks and its placed netlist's equivalence, the early constraint checks of the
+# placed slice, then the top placed on the grade's slice views and its early checks
+ci-grade:
+	$(MAKE) grade-tcf_slice-gate grade-check-floorplan grade-tcf_slice-equiv SLICE_CPUS=$(CI_GRADE_CPUS) TOP_CPUS=$(CI_GRADE_CPUS)
+	signoff run signoff/tcf_slice_1200.toml --early $(GRADE_BUILD)/build/tcf_slice/detail_place/tcf_slice.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_slice_1200
+	$(MAKE) grade-revision2-detail_place SLICE_CPUS=$(CI_GRADE_CPUS) TOP_CPUS=$(CI_GRADE_CPUS)
+	signoff run signoff/tcf_1200.toml --early $(GRADE_BUILD)/build/tcf_revision2/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_1200
 
 test: ci
 

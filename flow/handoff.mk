@@ -68,6 +68,8 @@ handoff:
 else ifeq ($(RELEASE),1.3)
 handoff:
 	$(MAKE) handoff-views $(CHANGE_VARS)
+else ifeq ($(RELEASE),1.5)
+handoff: grade-handoff-copy
 else
 handoff:
 	$(MAKE) handoff-views $(REVISION2_VARS)

@@ -76,15 +76,22 @@ signoff_level() {
         && signoff_figures "$1"
 }
 
-# release 1.4 lays the metal-only change's netlist out anew (the second top revision); 1.3
+# release 1.5 is the 1.2 GHz grade: release 1.4's layout and checks at 833 ps, run in the grade's
+# folder (flow/grade.mk); release 1.4 lays the metal-only change's netlist out anew (the second
+# top revision); 1.3
 # changes release 1.2's routed top in metal alone; 1.2 lays the ECO's netlist out anew (the top
 # revision); 1.1 patches the released top by the ECO, and 1.0 is the released top alone
-release=${RELEASE:-1.4}
+release=${RELEASE:-1.5}
 [ -n "$ECO" ] || release=1.0
 echo "release $release" > "$LOG_DIR/release.txt"
 
 checks=
-if [ "$release" = 1.4 ]; then
+if [ "$release" = 1.5 ]; then
+    step layout 'wrote .*/tcf\.gds|tcf_revision2/final/gds\.stamp: inputs unchanged' $MAKE grade-layout
+    step signoff_tcf_slice_1200 '^PASS:' signoff_level tcf_slice_1200
+    step signoff_tcf_1200 '^PASS:' signoff_level tcf_1200
+    checks=grade-revision2-
+elif [ "$release" = 1.4 ]; then
     step layout 'wrote .*/tcf\.gds|tcf_revision2/final/gds\.stamp: inputs unchanged' \
         $MAKE tcf_slice-gds tcf_slice-handoff revision2-gds change-synth
     step signoff_tcf_slice '^PASS:' signoff_level tcf_slice
@@ -129,19 +136,25 @@ if [ "$release" = 1.2 ]; then
     step spares '^spares: pass' $MAKE revision-spares
     step top-power '^workload' $MAKE revision-top-power
 fi
+if [ "$release" = 1.5 ]; then
+    step equiv '^speed grade equivalence: pass' $MAKE grade-speed-equiv
+    step equiv-selftest '^speed grade equivalence self-test: pass' $MAKE grade-speed-equiv-selftest
+fi
 if [ "$release" = 1.4 ]; then
     step equiv '^revision equivalence: pass' $MAKE revision2-equiv
     step equiv-selftest '^change equivalence self-test: pass' $MAKE revision2-equiv-selftest
-    step read-clear-netlist '^read-clear netlist: pass' $MAKE revision2-read-clear-netlist
-    step group-arrival '^group arrival: pass' $MAKE revision2-group-arrival
-    step group-arrival-selftest '^group arrival self-test: pass' $MAKE revision2-group-arrival-selftest
-    step row-hold '^  3 ' $MAKE revision2-row-hold
-    step trunks '^trunk layers: pass' $MAKE revision2-trunks
-    step trunks-selftest '^trunk layers self-test: pass' $MAKE revision2-trunks-selftest
-    step repair-groups figure_repair_groups $MAKE revision2-groups
-    step spares '^spares: pass' $MAKE revision2-spares
-    step spare-dry-map 'fits in the north cluster' $MAKE revision2-spare-dry-map
-    step top-power '^workload' $MAKE revision2-top-power
+fi
+if [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
+    step read-clear-netlist '^read-clear netlist: pass' $MAKE ${checks}read-clear-netlist
+    step group-arrival '^group arrival: pass' $MAKE ${checks}group-arrival
+    step group-arrival-selftest '^group arrival self-test: pass' $MAKE ${checks}group-arrival-selftest
+    step row-hold '^  3 ' $MAKE ${checks}row-hold
+    step trunks '^trunk layers: pass' $MAKE ${checks}trunks
+    step trunks-selftest '^trunk layers self-test: pass' $MAKE ${checks}trunks-selftest
+    step repair-groups figure_repair_groups $MAKE ${checks}groups
+    step spares '^spares: pass' $MAKE ${checks}spares
+    step spare-dry-map 'fits in the north cluster' $MAKE ${checks}spare-dry-map
+    step top-power '^workload' $MAKE ${checks}top-power
 fi
 if [ "$release" = 1.3 ]; then
     step equiv '^change equivalence: pass' $MAKE change-equiv
