@@ -460,3 +460,84 @@ numbered on from the table above as 32 to 37.
        spares in their chains; the repeaters behind data inputs are BUFx6f.
      - ``make revision2-group-arrival`` and ``make revision2-flat-timing``
        (skew at most 100 ps); ``make revision2-spares``; ``scan-test``
+
+Speed grade at 1.2 GHz (release 1.5)
+-------------------------------------
+
+The speed grade's plan and its draft limits were reviewed against the
+requirements, the plan, the locked limits, the constraints, the sequencer,
+output, input, slice, window and forward RTL, the locked bench's latency and
+frame checks, the interface's stream and reset sections and release 1.4's run
+records. Its rows are the items 34 to 38 of that review, numbered on from the
+table above as 38 to 42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - A pipeline register on the spine or in T0 and T3 breaks the bench's
+       latency of 11 cycles from an empty filter and its frame of at most
+       1,035 cycles at eight lanes (12 and 1,036 with one register; 15 and
+       1,039 with one in each named place).
+     - serious
+     - The grade keeps release 1.3's cycle behaviour at every port: no
+       pipeline register is added, and the grade changes only the layout, the
+       synthesis margin and the clock plan. The scan port registers sit on the
+       scan paths alone, which func and bist do not use.
+     - the bench at 833 ps on the RTL (sign-off ``bench``, figures
+       ``bench_latency_cycles`` 11 and ``bench_frame_cycles`` 1,035) and on
+       the final netlists (sign-off ``gatesim``, ``make
+       grade-revision2-read-clear-netlist``)
+   * - 39
+     - A free-running register between T2 and the three-entry T3 buffer holds
+       a fourth beat at full rate, so ``adv`` drops; a four-entry T3 wraps the
+       2-bit count and loses a beat under backpressure.
+     - serious
+     - Covered by row 38: no register is added before T3.
+     - the bench's full-rate and backpressure runs at 833 ps (sign-off
+       ``bench``)
+   * - 40
+     - Port budgets scaled with the period (376 and 336 ps) relax the
+       requirements' 425 and 380 ps, which the depth engine and the packer
+       set; the die would leave 49 ps too little inside for an input and 44
+       ps for an output.
+     - serious
+     - The grade's limits keep 425 ps (minimum 20 ps) and 380 ps in func and
+       bist; only the period changes (the grade's constraints of the top).
+     - sign-off ``sdc`` and ``slack`` on the grade's top against its locked
+       limits
+   * - 41
+     - The ``*`` port entry binds ``scan_in`` and ``scan_out``, whose nets run
+       over planned repeaters across the die to and from the slices; at 833
+       ps with the same budgets such a path fails by about 74 ps, and sizing
+       or SLVT spent on it counts against the grade's SLVT and power.
+     - serious
+     - Each of the 32 chains through the slices is registered at both of its
+       scan ports by a scan flip-flop of its own chain, clocked ahead of every
+       clock gate (the plan's scan port registers), so the long scan nets run
+       from register to register over a whole period.
+     - sign-off ``slack`` in func and bist (the scan ports leave the worst
+       paths); ``scan-test`` through every chain with its new length; the
+       grade's equivalence proof
+   * - 42
+     - The cross-check against the 1.06 GHz limits fails by construction with
+       scaled budgets. Lesser points: the port-register bound is 41.6 ps; the
+       order-free window of a ``RESEND_MISS`` read is given in ``clk`` edges
+       after ``apb_penable``, and the ratio of the two clocks changes.
+     - minor
+     - With the budgets in ps no separate run is needed: every budget is the
+       same, so the grade also meets the 1.06 GHz grade with 110 ps more
+       setup. The grade's clocks check holds the port registers to 41.6 ps.
+       The window stays in ``clk`` edges (the interface's Registers section);
+       the read-clear runs at 833 ps decide it.
+     - sign-off ``clocks``; the read-clear runs of the bench at 833 ps
+       (sign-off ``bench``): the APB reset sweep of a ``RESEND_MISS`` read
+       failed at 833 ps with its 66 steps of ``clk``, a listed miss of the
+       grade's run record, and spans the same 62 ns at every period in the
+       grade's bench

@@ -41,14 +41,15 @@ set strong_port_cell BUFx6f_ASAP7_75t_SL
 
 # the timing ECO on the routed top aims at the release's sign-off targets of 30 ps setup and 8 ps
 # hold, with a few ps in hand for the new wires. At 833 ps sign-off read hold 3 ps under the
-# ECO's margin of 8.5 ps (+5.5 ps from u_sequencer to the shared T2 bits at FF); 12 ps took that
-# to +11 ps but padded some 700 scan ends more, so the grade's margin is 10 ps.
+# ECO's margin of 8.5 ps (+5.5 ps from u_sequencer to the shared T2 bits at FF), so the grade's
+# margin is 12 ps, which took it to +11.6 ps; it also pads several hundred scan ends more.
 set eco_setup_margin 35
-set eco_hold_margin 10.0
+set eco_hold_margin 12.0
 # On the routed top the ECO's setup repair changes a few cells at a time and at 833 ps took back
 # every change, so the top's setup is what the tree and route stages leave; their setup repair,
-# which otherwise aims at zero, aims at this
-set route_setup_margin 20
+# which otherwise aims at zero, aims at this. With 20 ps and a hold margin of 10 ps the top came
+# out at -6.2 ps by the layout's extraction, with 25 ps and 12 ps at +25.5 ps.
+set route_setup_margin 25
 set port_repeater_cell BUFx6f_ASAP7_75t_L
 
 # spare cells, two clusters of the spine. Each cluster box is given by its distance from the
