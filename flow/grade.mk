@@ -1,8 +1,9 @@
 # 1.2 GHz speed grade (release 1.5): both levels laid out at 833 ps by release 1.4's make targets,
 # run in a folder of its own. The folder is a copy of the checkout, with the files that
 # flow/grade/overlay.txt lists in place of the 1.06 GHz grade's, and its build/ is the grade's
-# own build tree, so no result of release 1.4 is touched and no older file changes. The copy is
-# made again at every call; the stages run again only where the content of their inputs changed.
+# own build tree, so no result of release 1.4 is touched and no older file changes. Each call
+# brings the copy up to date by content (scripts/grade_root.py), so calls may run side by side;
+# the stages run again only where the content of their inputs changed.
 # make grade-TARGET runs TARGET there (make grade-revision2-gds, make grade-revision2-equiv).
 GRADE_BUILD := $(BUILD)/grade
 GRADE_ROOT := $(GRADE_BUILD)/root
@@ -16,25 +17,11 @@ GRADE_VARS := BUILD=build RELEASE=1.4 TB_PERIOD=+period_ns=0.833 IR_MEMORY_MW=3.
 
 .PHONY: grade-root
 grade-root:
-	@set -e; rm -rf $(GRADE_ROOT); mkdir -p $(GRADE_ROOT) $(GRADE_BUILD)/build; \
-	for entry in $$(ls -A); do \
-	    case $$entry in build|.git) continue;; esac; \
-	    cp -r $$entry $(GRADE_ROOT)/; \
-	done; \
-	grep -v -e '^#' -e '^$$' $(GRADE_OVERLAY) | while read -r path own added; do \
-	    [ -f $$own ] || { echo "grade-root: $$own is missing"; exit 1; }; \
-	    if [ "$$added" = new ]; then \
-	        [ ! -e $(GRADE_ROOT)/$$path ] || { echo "grade-root: $$path is in the checkout, and is marked new"; exit 1; }; \
-	    else \
-	        [ -f $(GRADE_ROOT)/$$path ] || { echo "grade-root: $$path is not in the checkout"; exit 1; }; \
-	    fi; \
-	    cp $$own $(GRADE_ROOT)/$$path; \
-	done; \
-	ln -sfn ../build $(GRADE_ROOT)/build; \
-	mkdir -p $(GRADE_BUILD)/build/signoff; \
-	ln -sfn ../../../signoff/tcf_slice_1200 $(GRADE_BUILD)/build/signoff/tcf_slice; \
-	ln -sfn ../../../signoff/tcf_1200 $(GRADE_BUILD)/build/signoff/tcf_revision2; \
-	echo "grade-root: $(GRADE_ROOT) with $$(grep -c -v -e '^#' -e '^$$' $(GRADE_OVERLAY)) files of the grade"
+	@mkdir -p $(GRADE_ROOT) $(GRADE_BUILD)/build/signoff
+	python3 scripts/grade_root.py --root $(GRADE_ROOT) --overlay $(GRADE_OVERLAY)
+	@ln -sfn ../build $(GRADE_ROOT)/build
+	@ln -sfn ../../../signoff/tcf_slice_1200 $(GRADE_BUILD)/build/signoff/tcf_slice
+	@ln -sfn ../../../signoff/tcf_1200 $(GRADE_BUILD)/build/signoff/tcf_revision2
 
 # both levels to GDS, the slice's hand-off views and the top's synthesis, in one call
 .PHONY: grade-layout grade-handoff-copy
