@@ -77,15 +77,17 @@ revision2-equiv-selftest: change-eqcheck-selftest
 
 # the 1.2 GHz grade's final top (make grade-speed-equiv, run in the grade's folder) against release
 # 1.3's RTL: 1.0's with the count snapshot patches and the metal-only change's own, and none of the
-# grade's, so the proof covers the grade's restructured RTL too. The grade registers the scan
-# ports of the chains through the slices, so the slices' scan inputs come from those flops: the
-# reference leaves them as x, which any value may stand for (golden_x: dont_care), as the slice's
-# RTL reads no scan input. Its self-test runs the same job on a copy of the final netlist with one
-# lane input bit of a slice tied low.
+# grade's, so the proof covers the grade's own changes too. The grade registers the scan ports of
+# the chains through the slices, and the slices' RTL reads no scan input, so the proof takes the
+# slices' scan inputs from the scan ports in a copy of the netlist, as the RTL does; the input
+# scan port registers then drive nothing there. The scan test checks the scan paths. Its self-test runs the same job on a copy of the final netlist with one lane input
+# bit of a slice tied low.
 SPEED_EQCHECK_DIR = $(REVISION2_DIR)/eqcheck_speed
 SPEED_REFERENCE_PATCHES = $(ECO_PATCHES) eco/miss_read_clear/rtl.patch
 SPEED_FAULT_SLICE ?= u_slice3
 SPEED_FAULT_BIT ?= 17
+SPEED_SLICE_CHAINS := 4
+speed_scan_in_from_ports = perl -0pe 's\#(tcf_slice\s+u_slice(\d+)\s*\((?:(?!\);).)*?\.scan_in\()\{[^\}]*\}(\))\#$$1 . "{" . join(", ", map { "scan_in[" . ($$2 * $(SPEED_SLICE_CHAINS) + $$_) . "]" } reverse 0 .. $(SPEED_SLICE_CHAINS) - 1) . "}" . $$3\#gse'
 
 # $(call speed_eqcheck_run,FOLDER,NETLIST)
 define speed_eqcheck_run
@@ -95,19 +97,14 @@ define speed_eqcheck_run
 	for patch in $(SPEED_REFERENCE_PATCHES); do \
 	    patch -d $(1)/release_1_3 -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > /dev/null || exit 1; \
 	done
-	mkdir -p $(1)/src
-	cp $(addprefix $(1)/release_1_3/rtl/,$(notdir $(CHANGE_FILES))) $(1)/src/
-	perl -pi -e 's/\.scan_in(\s*)\(scan_in\[\d+\*SLICE_CHAINS \+: SLICE_CHAINS\]\)/.scan_in$$1('"'"'x)/' $(1)/src/tcf.sv
-	test $$(grep -c "\.scan_in *( *'x)" $(1)/src/tcf.sv) -eq 8
 	gatesyn ref --top tcf $(addprefix --lib ,$(EQCHECK_LIBS)) --blackbox tcf_slice --remove-port scan_out \
-	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(addprefix $(1)/src/,$(notdir $(CHANGE_FILES)))
-	$(scan_out_off) $(2) > $(1)/in/net.v
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(addprefix $(1)/release_1_3/rtl/,$(notdir $(CHANGE_FILES)))
+	$(scan_out_off) $(2) | $(speed_scan_in_from_ports) > $(1)/in/net.v
+	test $$(grep -c 'scan_in\[[0-9]*\], scan_in' $(1)/in/net.v) -eq 8
 	cp -r $(CHANGE_DIR)/synth/stages $(1)/in/stages
 	sed -e 's|@TOP@|tcf|g' -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	    -e 's|^clock: \[clk\]|clock: [clk, apb_clk]\ncontrol_rule: off|' -e 's|constants: {scan_en: 0}|constants: {scan_en: 0, test_mode: 0}|' \
-	    -e 's|^golden_x: free|golden_x: dont_care|' \
 	    tools/eqcheck.yaml > $(1)/job.yaml
-	grep -q '^golden_x: dont_care' $(1)/job.yaml
 endef
 
 .PHONY: speed-eqcheck speed-eqcheck-selftest speed-equiv speed-equiv-selftest
