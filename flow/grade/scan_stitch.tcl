@@ -242,7 +242,8 @@ proc add_scan_port_registers {} {
         }
         set slice_pin [lindex $slice_pins 0]
         set name ${scan_port_prefix}_${side}_$chain
-        set inner [odb::dbNet_create $block $name]
+        # the nets take names of their own, since a net may not share its instance's name
+        set inner [odb::dbNet_create $block ${name}_[expr {$side eq "in" ? "q" : "d"}]]
         if {$side eq "in"} {
             # port -> flop -> slice
             $slice_pin disconnect
