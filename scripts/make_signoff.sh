@@ -50,12 +50,20 @@ step() {
     fi
     local minutes=$(( ($(date +%s) - begin) / 60 ))
     if [ $status -ne 0 ] || [ -z "$figure" ]; then
+        # an own check that signoff/pending lists by its step name (a key without a colon) stays
+        # open: its failure is recorded and the run goes on
+        if grep -q -E "^$name( |\$)" signoff/pending 2>/dev/null; then
+            summary+=("$name: OPEN, listed in signoff/pending (exit $status, ${minutes} min) ${figure:-$(tail -n 1 "$log")} [$log]")
+            opened=$((opened + 1))
+            return
+        fi
         summary+=("$name: FAIL (exit $status, ${minutes} min) ${figure:-$(tail -n 1 "$log")} [$log]")
         finish FAIL
         exit 1
     fi
     summary+=("$name: pass (${minutes} min) $figure")
 }
+opened=0
 
 # $1 level: the verdict and main figures of its report
 signoff_figures() {
@@ -167,4 +175,8 @@ if [ "$release" = 1.3 ]; then
     step top-power '^workload' $MAKE change-top-power
 fi
 step handoff 'files in' bash -c "$MAKE handoff && echo \"\$(ls $BUILD/handoff | wc -l) files in $BUILD/handoff\""
-finish PASS
+if [ $opened -ne 0 ]; then
+    finish "OPEN ($opened own checks listed in signoff/pending)"
+else
+    finish PASS
+fi

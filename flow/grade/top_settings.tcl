@@ -86,15 +86,20 @@ set spare_flops 60
 # bits, so row 3 and the shared T2 bits are advanced as well: by half the other rows' offset, the
 # counters still took row 3's bits 25 ps early at SS, so by the same offset.
 # The scan order needs G_ctl at the latest arrival, so no group runs later than it.
+#
+# The fast column is what the grade's tree gives at FF against the grade's slices, whose flops the
+# top's tree reaches about 10 ps earlier at FF than at SS (the grade's group arrival report); the
+# tree builds the slow column alone, and the scan order reads the two columns' order, which is
+# release 1.4's.
 set latency_plan {
-    G_in {slow 0 fast 0}
-    G_lane {slow 0 fast 0}
-    G_merge_0 {slow -20 fast -14}
-    G_merge_1 {slow -20 fast -14}
-    G_merge_2 {slow -20 fast -14}
-    G_merge_3 {slow -20 fast -14}
-    G_out {slow 0 fast 0}
-    G_ctl {slow 0 fast 0}
+    G_in {slow 0 fast 10}
+    G_lane {slow 0 fast 10}
+    G_merge_0 {slow -20 fast -4}
+    G_merge_1 {slow -20 fast -4}
+    G_merge_2 {slow -20 fast -4}
+    G_merge_3 {slow -20 fast -4}
+    G_out {slow 0 fast 10}
+    G_ctl {slow 0 fast 10}
 }
 
 # hold repair alone may take the kit's delay cells and RVT buffers, which every other step bars
