@@ -118,5 +118,10 @@ set edge_sizes {
 
 # gaps between the flat mean arrival and sign-off's, at SS for input setup and at FF for input
 # hold, from the group arrival report on the routed top
+#
+# Rederived at 833 ps from the grade's group arrival report: at FF the flat mean comes 7.6 ps
+# before sign-off's (+2.0 against +9.6 ps), so the flat view read the scan port registers' input
+# hold at +6.3 ps with release 1.4's 5 ps gap; the grade's gap is 8 ps. At SS the flat mean comes
+# 4.7 ps after sign-off's, which only helps input setup, and the setup gap stays.
 set input_setup_gap 10.0
-set input_hold_gap 5.0
+set input_hold_gap 8.0
