@@ -281,6 +281,35 @@ their lengths. The whole 1.1 change, with the repair buffers that its layout
 needed, maps onto the north cluster alone, 93 of its cells by small rebuilds
 (the top revision's run record); it leaves 57 spares of that cluster.
 
+Changes since release 1.4 (the 1.2 GHz grade, release 1.5)
+-----------------------------------------------------------
+
+Release 1.5 is a faster grade of release 1.4's filter: ``clk`` runs at 833 ps
+(1.2 GHz) at SS, 0.63 V, 100 C in func and bist, and at 10 ns in shift;
+``apb_clk`` stays at 10 ns. The function is release 1.3's (``ID`` reads
+0x5443_4603), and every port behaves cycle for cycle as before: latency 11
+cycles from an empty filter, a full-rate frame of 1,035 cycles. The port
+budgets stay in ps (inputs 425 ps with a 20 ps minimum, outputs 380 ps, APB 5
+ns), so a die of this grade also meets the 1.06 GHz grade with 110 ps more
+setup and the same hold. Release 1.4 stays the 1.06 GHz grade.
+
+The die, the pins, the slice places and outline, the grid and the memories
+are release 1.4's. Both levels are laid out anew, so every view is new: the
+GDS of both levels, the slice's LEF (outline and pins unchanged) and its SS, TT
+and FF Liberty at 833 ps, the top's LEF and Liberty, the netlists, SPEF, and
+the SDC of each level and mode with ``clk`` at 833 ps. The hand-off's IR
+report takes each memory at 3.40 mW at 1.25 times the peak workload (2.72 mW
+at the simulated peak): the same energy an access at the faster clock.
+
+The scan chains through the slices (0 to 31) are registered at their ports:
+each takes a scan flip-flop of its own beside ``scan_in[N]`` and another
+beside ``scan_out[N]`` (``scan_port_in_N``, ``scan_port_out_N``), clocked
+from ``clk`` ahead of every clock gate. Each such chain is two flops longer
+(550 against 548); the two flops' outputs invert, so its polarity is
+unchanged. A pattern set must be regenerated from release 1.5's netlist. The SoC may
+drive ``scan_in`` and take ``scan_out`` within the pixel budgets in func and
+bist; the top's own chains 32 to 39 keep their lengths.
+
 Changes since release 1.3.1
 ---------------------------
 

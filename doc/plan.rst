@@ -1217,3 +1217,180 @@ Targets of the second revision
      - each group within 10 ps of its plan, its own spread at most 30 ps;
        across the hierarchy at most 100 ps; port registers within sign-off's
        47 ps of its mean
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.5 is a faster grade of the same filter: ``clk`` at 833 ps in func
+and bist (SS, 0.63 V, 100 C), 10 ns in shift, ``apb_clk`` at 10 ns, with
+release 1.3's function (1.0's RTL with the count snapshot and read-clear
+patches, ``ID`` 0x5443_4603) and release 1.3's cycle behaviour at every port:
+latency 11 cycles from an empty filter and a full-rate frame of 1,035 cycles.
+No pipeline register is added. The outlines, macro places, pins, die, slice
+places, grid and ``LANES`` = 8 are release 1.4's, and release 1.4 stays the
+1.06 GHz grade. The grade's limits are ``signoff/tcf_slice_1200.limits.toml``
+and ``signoff/tcf_1200.limits.toml``.
+
+The grade runs release 1.4's make targets at 833 ps in a folder of its own: a
+copy of the checkout, brought up to date by content at every call, in which
+the files that ``flow/grade/overlay.txt`` lists stand in for the 1.06 GHz
+grade's, with its own build tree (``make grade-TARGET``; ``flow/grade.mk``).
+No file of an older release changes, and release 1.4's results are not
+touched.
+
+Budgets
+~~~~~~~
+
+The top keeps the requirements' budgets in ps (input 425 ps with a 20 ps
+minimum, output 380 ps, APB 5 ns), since the depth engine's and the packer's
+paths set them, not the period; the port registers stay within sign-off's
+41.6 ps (5%) of its mean. Each memory draws 2.72 mW at the simulated peak and
+3.40 mW at 1.25 times it: the same energy an access at 943/833 times the
+accesses.
+
+The slice's budgets are rederived from the routed top (``make
+grade-budgets``, ``scripts/slice_budgets.tcl``): for every pin of every slice,
+the top's arrival at an input pin, or the time by which the top needs an
+output, counted from the slice's own mean register arrival, which is the
+slice's clock pin arrival at the top plus the slice's mean arrival from its
+clock port (``scripts/slice_mean.tcl``). An input delay is the arrival less
+that mean; an output delay is the mean plus the period less the uncertainty
+less the required time. Each budget is the worst of its kind over the eight
+slices with 20 ps in hand, rounded up to 10 ps, and at least the 20 ps floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - worst on the routed top (ps)
+     - budget at 833 ps
+     - at 943 ps
+   * - inputs (``bist_addr`` the latest, then ``win_base`` and ``win_slope``)
+     - 231.7
+     - 260 ps, minimum 20 ps
+     - 500 ps
+   * - ``adv`` into the root clock gates
+     - -218.8 (it arrives before the slice's mean)
+     - 20 ps
+     - 150 ps
+   * - ``lane_out`` (S4 to T2)
+     - 473.4
+     - 500 ps
+     - 500 ps
+
+The worst figures come from the top laid out on the trial slice with its
+1.06 GHz budgets; ``lane_in`` arrives 111.5 ps before the slice's mean, and
+``bist_fail`` and ``scan_out``, which no T2 register takes in func, are read
+by the grade's scan port registers and the BIST, with over 350 ps in hand.
+Flat timing across both levels checks the split.
+
+Scan port registers
+~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 chains through the slices takes a scan flip-flop of its own at
+both of its scan ports (``scan_port_in_N`` and ``scan_port_out_N``,
+SDFHx1): the flop beside ``scan_in[N]`` takes the port on SI and D and drives
+the slice's scan input, and the flop beside ``scan_out[N]`` takes the slice's
+scan output and drives the port. Both are clocked from ``clk`` ahead of every
+clock gate, so the tree gives them an ungated leaf, and both count in the
+chain, which grows from 548 to 550 flops. The long scan nets across the spine
+then run from register to register over a whole period in func and bist, and
+the ports meet the pixel budgets with no exception. Each flop's QN inverts its
+chain; the scan test traces every chain with its new length and polarity.
+The grade's equivalence proof takes the slices' scan inputs from the ports in
+a copy of the netlist, as the RTL does, since the slice's RTL reads no scan
+input.
+
+Clock plans
+~~~~~~~~~~~
+
+The slice's latency plan: the S2 window registers (``u_window.upper`` and
+``lower``) take their clock one BUFx4 step later on their own branch of each
+leaf net, ahead of timing repair (``flow/grade/slice_corners.tcl``), about
++47 ps at SS against the slice's mean. The product sums from the S1 product
+registers into them were the slice's longest paths (+7.4 ps in the trial),
+and their paths into the compare lanes held over 170 ps. The product
+registers keep their clock, since the paths into them held only 20 ps. The
+slice's port registers stay at the mean, within its port budgets.
+
+The top's plan is release 1.4's, rederived at 833 ps: S4 to T2 hold does not
+follow the period, so the T2 advance of rows 0 to 2 stays at -20 ps at SS, and
+row 3 with the shared T2 bits takes the same advance, since T2 into the class
+counters was the top's shortest class at sign-off and T2 to T3 hold, which
+held row 3 at 0 in release 1.4, now takes its delay cells on the branches
+(below). The scan order needs G_ctl at the latest arrival, so no group runs
+later than it. The fast column states what the grade's tree gives at FF
+against the grade's slices: the merge rows at -4 ps and the other groups at
++10 ps; the tree builds the slow column alone.
+
+Hold at the branches
+~~~~~~~~~~~~~~~~~~~~
+
+An end whose setup is tight at SS (under 60 ps) takes its hold delay on the
+branch of its hold path next to the launching register or the input port's
+buffer, past planned repeaters, and not at its own input, which its setup path
+crosses (``flow/grade/hold.tcl``). The T3 entries' inputs meet both: an early
+T2 merge group launches into them at FF, and ``flt_ready`` reaches them at the
+end of the cycle; the T0 entries' inputs meet ``pix_data`` at once and
+``pix_valid`` at the end of the cycle. Delay cells that earlier repairs put
+before such inputs come out before hold is repaired again. With FF alone
+loaded, in the timing ECO's second pass, a branch stands where its setup at FF
+leads the end's by 100 ps, is over 450 ps, or, from a pixel input, over 215 ps,
+which by the kit's SS to FF delay ratio of about 1.8 keeps its setup at SS
+over 60 ps.
+
+Synthesis, ports and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are synthesized against 40 ps more setup uncertainty on ``clk``
+than the constraints give, since the layout read the top's adders and input
+cones 20 to 25 ps slower than synthesis's estimate at 833 ps; the layout and
+sign-off keep the constraints' 30 ps. ``pix_valid`` and ``flt_ready``, which
+select every bit of a T0 or T3 entry, take BUFx6f port buffers at the root of
+their trees. The top's tree and route stages aim their setup repair at +25
+ps, since the timing ECO on the routed top changes a few cells at a time and
+at 833 ps took back every change; the ECO's hold margin is 12 ps, since
+sign-off read hold 3 ps under release 1.4's 8.5 ps. The RTL is release 1.3's:
+a restructure of T3 that took ``flt_ready`` off its pop and keep terms was
+laid out once and lost 40 ps through the tree that the layout built on the
+port, and was not taken (the grade's run record).
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (943 ps)
+     - target at 833 ps
+   * - sign-off setup / hold, slice and top (goals)
+     - slice +62.8 / +9.6 ps, top +35.7 / +10.3 ps
+     - at least +15 / +8 ps at each level
+   * - flat setup / hold / skew
+     - +29.29 / +9.57 / 37.0 ps
+     - at least +10 / +8 ps; at most 100 ps
+   * - port registers
+     - within 47 ps of sign-off's mean
+     - within 41.6 ps at every corner
+   * - cells after layout
+     - slice 12,082, top 22,097 without spares
+     - at most 10% more at each level (13,290 and 24,306)
+   * - SLVT share
+     - slice about 1%, top 10.85%
+     - at most 35% at each level and overall
+   * - standard-cell power at the workload (TT)
+     - slice 23.3 mW, top 18.64 mW
+     - at most 1.2 times at each level (27.96 and 22.37 mW)
+   * - hold cells at the top
+     - 716
+     - at most 1,500
+   * - idle standard-cell power
+     - 9.5%
+     - at most 15% of full load
+   * - static IR drop at 1.25 times the peak, memories at 3.40 mW
+     - VDD 1.58%, VSS 1.42%
+     - at most 3% per rail
+   * - latency / frame
+     - 11 / 1,035 cycles
+     - the same, from the bench at 833 ps

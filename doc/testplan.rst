@@ -742,3 +742,55 @@ The latency plan is built by the tree and removed with it, so no constraint
 of sign-off carries it; the group arrival report is what holds the plan. The
 lockup latches are allowed under sign-off's ``structure`` check by their
 prefix (``lockup_*``), and sign-off's ``slack`` times them in shift.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.5 has release 1.3's function, so its bench is release 1.3's with
+one patch of the grade's (``eco/speed_grade/bench.patch``), run at 833 ps
+through the bench's ``period_ns``: the APB reset sweep of a ``RESEND_MISS``
+read spans the same 62 ns of the read at every period, where it took 66
+steps of ``clk``, which at 833 ps end before the read does. At 943 ps the
+sweep is unchanged. The failing run at 833 ps with the old sweep is a listed
+miss of the grade's run record. Every own check of release 1.4 runs on the
+grade's layout in the grade's folder (``make grade-revision2-CHECK``), at 833
+ps and with the memories at 3.40 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+     - seen to fail
+   * - sign-off ``bench`` of ``tcf_1200`` and of ``tcf_slice_1200``
+     - every run passes at 833 ps, with latency 11 and frame 1,035 cycles
+       (review rows 38 and 39), the read-clear runs with them (row 42)
+     - the APB reset sweep as release 1.3 wrote it, at 833 ps
+   * - sign-off ``sdc``, ``slack`` and ``clocks`` of both levels
+     - the grade's limits: 425 and 380 ps budgets in ps, setup and hold at
+       least +15 and +8 ps as goals, the port registers within 41.6 ps (rows
+       40 and 42)
+     - the trial's top at -64 ps, and attempts 1 to 9 of the run record
+   * - ``make grade-revision2-scan-test``
+     - the shift run through all 40 chains, the 32 chains through the slices
+       550 flops long with their scan port registers (row 41)
+     - the tracer's self-tests, as for release 1.4
+   * - ``make grade-speed-equiv``
+     - the grade's final top against release 1.3's RTL, with the slices'
+       scan inputs taken from the scan ports in a copy of the netlist
+     - ``make grade-speed-equiv-selftest``: the same job on a copy with one
+       lane input bit of a slice tied low must differ
+   * - ``make grade-revision2-flat-timing``
+     - both levels flat: setup and hold at least +10 and +8 ps, skew at most
+       100 ps
+     - the scan port registers' input hold read +6.3 ps flat with release
+       1.4's 5 ps gap for input hold
+   * - ``make grade-revision2-group-arrival``
+     - each group within 10 ps of its plan at SS and FF
+     - G_merge_0 at -30.5 ps at SS against -20 ps: open in the grade's
+       pending list
+   * - ``make grade-reports``
+     - the path classes of both levels, the SLVT cells by path class, the
+       slice's budgets from the routed top and its latency plan groups
+       (records)
+     -

@@ -1,0 +1,241 @@
+Speed grade at 1.2 GHz (release 1.5)
+====================================
+
+Release 1.5 lays both levels out again at 833 ps (SS, 0.63 V, 100 C) with
+release 1.3's function (specification, Speed grade at 1.2 GHz). The grade runs
+release 1.4's make targets in a folder of its own, a copy of the checkout in
+which the files of ``flow/grade/overlay.txt`` stand in for the 1.06 GHz
+grade's (``flow/grade.mk``), with its own build tree; every figure here that
+names a layout comes from that folder. The figures of the final layout come
+from ``make signoff`` on a clean checkout (make signoff record, Release 1.5);
+the attempts' figures come from the development build, each from one layout
+of both levels and a sign-off ``--only slack`` run where stated. "Layout" below
+is the layout tool's own timing on its extracted wires at SS in func, read by
+``scripts/path_report.tcl`` and classed by ``scripts/path_classes.py``
+(``make grade-classes``); "sign-off" is sign-off's ``slack`` check.
+
+.. image:: tcf_1200_final.png
+
+Trial at 833 ps
+---------------
+
+Release 1.4's scripts with the period, the budgets and the memories' power
+changed alone (the first commit of ``flow/grade.mk``, whose overlay held the
+two constraint files): the slice synthesized and laid out at 833 ps with its
+1.06 GHz port budgets, and the top on the trial slice's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout setup / hold
+     - sign-off setup / hold
+     - cells
+     - SLVT
+   * - slice
+     - +1.7 / +10.1 ps (+7.4 ps in func with the test controls held)
+     - +16.1 / +9.6 ps
+     - 12,072
+     - 3.7%
+   * - top
+     - -64.0 / +10.2 ps
+     - not run
+     - 
+     - 
+
+The classes of the paths under +15 ps (one path an endpoint, 400 endpoints of
+the slice and 2,000 of the top read). The cause is the classifier's: clock
+where the launch clock is later than the capture clock by over 15 ps after the
+reconvergence credit, wire where wires take over 30% of the data time, fanout
+where a cell drives over 16 loads, else logic depth. "cells" counts every cell
+on the data path, planned repeaters included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start
+     - end
+     - cause
+     - paths
+     - worst
+     - cells
+   * - slice
+     - ``u_window`` (S1 product registers)
+     - ``u_window`` (S2 window registers)
+     - logic depth: the window's products, a chain of full adders
+     - 2
+     - +7.4 ps
+     - 22
+   * - top
+     - slice pin (scan out)
+     - port ``scan_out``
+     - distance: the scan nets on planned repeaters across the spine (the
+       classifier reads logic depth, since the repeaters count as cells)
+     - 9
+     - -75.7 ps
+     - 5
+   * - top
+     - port ``flt_ready``
+     - ``u_output`` (T3 entries)
+     - fanout (405) and logic depth (679): the pop, keep and load terms ahead
+       of a tree to every entry bit, and a 40 ps delay cell for T2 to T3 hold
+       at the end of it
+     - 1,084
+     - -61.0 ps
+     - 15 to 17
+   * - top
+     - ``u_counters``
+     - ``u_counters``
+     - clock (5, launch 18.7 ps late) and logic depth (7): 15-bit sums built
+       as ripple adders
+     - 12
+     - -44.9 ps
+     - 28
+   * - top
+     - port ``scan_in``
+     - slice pin (scan in)
+     - distance, as scan out
+     - 9
+     - -42.1 ps
+     - 7
+   * - top
+     - port ``pix_valid``
+     - ``u_input`` (T0 entries)
+     - logic depth (37) and fanout (48), as ``flt_ready``
+     - 85
+     - -39.0 ps
+     - 9 to 14
+   * - top
+     - ``u_output`` (T2 merge bits)
+     - ``u_counters``
+     - logic depth (3) and clock (4, launch 26.5 ps late)
+     - 7
+     - -18.6 ps
+     - 23 to 25
+   * - top
+     - ``u_output`` (T3 entry 0)
+     - port ``flt_valid``
+     - logic depth
+     - 1
+     - -11.2 ps
+     - 10
+
+Attempts
+--------
+
+Each attempt is one layout of both levels, judged by the layout's timing and,
+where stated, by sign-off's ``slack`` (and ``clocks``) on it. A change that was
+kept stays in every later attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 10
+
+   * - #
+     - change and why
+     - result
+     - kept
+   * - 1
+     - Scan port registers: a scan flip-flop at each scan port of the 32
+       chains through the slices, clocked ahead of every clock gate (the
+       trial's two scan classes).
+     - top layout -37.8 ps; sign-off -33.6 / +6.2 ps (``flt_ready`` into
+       T3, and T2 to T3 hold at FF); ``clocks`` passed (24 items); the scan
+       classes left the list
+     - yes
+   * - 2
+     - Hold at the branches: an end with under 60 ps of setup at SS takes its
+       hold delay next to the launching register, not at its own input (the
+       trial's worst ``flt_ready`` path ended in a 40 ps delay cell).
+     - top layout -39.3 ps: the cell at the end came from the timing ECO's
+       second pass, which loads FF alone and the shift scene; the pass read
+       only func (three layouts to find it)
+     - yes, amended in 3, 7 and 8
+   * - 3
+     - The branches read every scene, and with FF alone every end counts as
+       tight; the slice's port budgets rederived from the top (below); the
+       slice's latency plan, first with the S1 product registers one buffer
+       step later and the S2 window registers two.
+     - slice sign-off +20.6 / +9.2 ps, ``clocks`` passed; the product
+       registers came +51 ps and the window registers +79 ps from the mean,
+       more than the plan meant to spend; top layout -23.8 ps
+       (``flt_ready``), counters -21.7 ps
+     - the budgets yes; the plan replaced in 4
+   * - 4
+     - Synthesis against 40 ps more setup uncertainty than the constraints,
+       since the layout read the top's adders and input cones 20 to 25 ps
+       slower than synthesis's estimate; the slice's plan cut to the window
+       registers one step later (+47.5 ps at SS), since the paths into the
+       product registers held only 20 ps.
+     - slice sign-off +40.1 / +9.1 ps with 11,860 cells and 1.26% SLVT; top
+       layout -0.9 ps, sign-off +6.7 / +5.5 ps (T2 row 3 into the counters;
+       hold from the sequencer to the shared T2 bits at FF)
+     - yes
+   * - 5
+     - T3's next state formed for both values of ``flt_ready`` from registers
+       alone, ``flt_ready`` selecting it (an RTL patch on release 1.3's
+       ``tcf_output``), to take the pop and keep terms off the port's path.
+     - top synthesis 14,926 cells against 13,798; the layout buffered
+       ``flt_ready`` to some 1,700 loads through nine buffers in a row:
+       layout -40.4 ps (``pix_valid`` -38.0, counters -14.8, ``flt_ready``
+       -6.8 ps)
+     - no: the patch left the tree
+   * - 6
+     - The top's synthesis margin 70 ps (the counters' sums stayed ripple
+       adders at 40 ps) and the ECO's hold margin 12 ps (sign-off read hold 3
+       ps under the ECO's 8.5 ps).
+     - sign-off -14.8 / +11.5 ps: T2 row 3 into the counters, the launch 40
+       ps late
+     - the hold margin yes, the synthesis margin no
+   * - 7
+     - Row 3's and the shared T2 bits advanced by -10 ps at SS (T2 into the
+       counters), BUFx6f port buffers on ``pix_valid`` and ``flt_ready``.
+     - layout -11.8 ps, sign-off -16.9 / +8.6 ps: one T3 end with a delay
+       cell at its input, since its branch was a planned repeater under
+       dont-touch
+     - yes
+   * - 8
+     - Branches past planned repeaters; in the FF-only pass a branch stands
+       where its setup at FF leads the end's by 100 ps.
+     - layout +6.7 ps, sign-off +7.1 / +8.6 ps (``pix_valid`` into T0, a
+       delay cell for the input's own hold at the end)
+     - yes
+   * - 9
+     - Row 3 advanced like rows 0 to 2 (-20 ps); branches for input ports too,
+       with a bound at FF from the 425 ps budget; delay cells before tight ends
+       taken out before hold is repaired again; two branch rounds 2 ps past the
+       margin.
+     - layout +0.5, +4.9 and +3.1 ps over three layouts, sign-off +3.7 /
+       +11.0 ps; the routed ECO's setup repair took back every change it
+       tried, so setup stayed where the route stage left it
+     - yes
+   * - 10
+     - The tree and route stages' setup repair aimed at +25 ps instead of 0.
+     - layout +25.5 ps, sign-off +32.9 / +11.6 ps; no path under +15 ps; top
+       cells 25,524 without spares; the repair moved the clock tree too: the
+       merge rows came 10 ps earlier at SS than planned
+     - yes
+   * - 11
+     - The same aimed at +20 ps with the ECO's hold margin at 10 ps, for fewer
+       cells and hold cells.
+     - layout -6.2 ps
+     - no
+
+What was not tried, or was not checked
+--------------------------------------
+
+- The counters' sums were not restructured in the RTL: after attempt 10
+  they hold +13.6 ps and more by the layout and are not among sign-off's
+  worst paths.
+- Sizing before SLVT is the layout tool's own order within each repair (it
+  sizes and buffers first, and swaps the threshold where a path still needs
+  it); no layout was made with SLVT barred.
+- Attempt 5's RTL patch passed the bench at 833 ps but for the APB reset
+  sweep below; it was not proved equivalent, since it was not kept.
+- The bench at 833 ps: the read-clear run's APB reset sweep of a
+  ``RESEND_MISS`` read took 66 steps of ``clk``, which at 833 ps end before
+  the read does (18 kept the count, 48 dropped it, none after the read ended),
+  and it failed there (a listed miss of the bench as release 1.3 wrote it).
+  The grade's bench patch makes the sweep span the same 62 ns of the read at
+  every period; at 943 ps it is the same 66 steps.
