@@ -54,16 +54,18 @@ if {$::MODE eq "shift"} {
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-    # budgets rederived at 833 ps from the routed top's T1 to S0 and S4 to T2 paths (the grade's run
-    # record): inputs arrive by 232 ps after the slice's mean register arrival at worst, outputs
-    # are needed 473 ps before the next one, each taken with 20 ps in hand and rounded up
+    # the grade's first derivation from the top laid out on the trial slice: inputs by 232 ps and
+    # outputs 473 ps before the next edge against the slice's mean register arrival as that
+    # script counted it, with the slice's clock-to-output inside the mean; each taken with 20 ps
+    # in hand and rounded up. The routed top's own figures, counted from the clock pin, stand in
+    # the specification (Speed grade at 1.2 GHz, Budgets) and are open
     set_input_delay {*}$outside -max 260 $registered_inputs
     set_input_delay {*}$outside -min 20 $registered_inputs
     set_output_delay {*}$outside -max 500 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 
-    # adv comes from a top flip-flop beside the clock pin and feeds the root clock gates; it arrives
-    # 219 ps before the slice's mean register arrival, so its budget is the 20 ps floor
+    # adv comes from a top flip-flop beside the clock pin and feeds the root clock gates; the first
+    # derivation read it 219 ps before the slice's mean, so its budget is the 20 ps floor
     set_input_delay {*}$outside -max 20 $gate_enable
     set_input_delay {*}$outside -min 20 $gate_enable
 }

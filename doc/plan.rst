@@ -1262,27 +1262,40 @@ slices with 20 ps in hand, rounded up to 10 ps, and at least the 20 ps floor.
    :header-rows: 1
 
    * - slice ports
-     - worst on the routed top (ps)
+     - first derivation (ps)
      - budget at 833 ps
+     - on the routed top, origin at the clock pin (ps)
      - at 943 ps
-   * - inputs (``bist_addr`` the latest, then ``win_base`` and ``win_slope``)
-     - 231.7
+   * - inputs
+     - 231.7 (``bist_addr``)
      - 260 ps, minimum 20 ps
+     - ``lane_in`` 129.9, control word 473.4, ``win_slope`` 520.2
      - 500 ps
    * - ``adv`` into the root clock gates
-     - -218.8 (it arrives before the slice's mean)
+     - -218.8
      - 20 ps
+     - 118.6
      - 150 ps
-   * - ``lane_out`` (S4 to T2)
-     - 473.4
+   * - outputs
+     - 473.4 (``lane_out``)
      - 500 ps
+     - ``lane_out`` 183.5, ``bist_fail`` 574.7
      - 500 ps
 
-The worst figures come from the top laid out on the trial slice with its
-1.06 GHz budgets; ``lane_in`` arrives 111.5 ps before the slice's mean, and
-``bist_fail`` and ``scan_out``, which no T2 register takes in func, are read
-by the grade's scan port registers and the BIST, with over 350 ps in hand.
-Flat timing across both levels checks the split.
+The budgets in force come from the first derivation, on the top laid out on
+the trial slice, whose script took the slice's clock pin arrival from the
+first point of a path out of the slice, which is its output pin, so that the
+slice's clock-to-output counted into its mean: its inputs read about 300 ps
+early and its outputs about 300 ps late. With the origin at the clock pin, the
+routed top of the final layout gives the last column: ``lane_in`` (T1 to S0)
+arrives by 129.9 ps and ``lane_out`` (S4 to T2) is needed 183.5 ps before the
+next edge, well inside the budgets in force, while the control word, the
+window words, ``adv`` and the BIST inputs arrive later than the budgets say.
+A slice laid out with budgets from the last column (150, 550, 140, 210 and
+600 ps) left the top at -11.2 ps by the layout's extraction, and was not
+taken; the rederived budgets stay open (the grade's run record). Flat timing
+across both levels, which times every one of these paths through both
+netlists, passes: the slice's input and output registers stand at its edge.
 
 Scan port registers
 ~~~~~~~~~~~~~~~~~~~
