@@ -221,6 +221,30 @@ kept stays in every later attempt.
        cells and hold cells.
      - layout -6.2 ps
      - no
+   * - 12
+     - The latency plan's fast column set to what the tree gives at FF
+       against the grade's slices (the tree builds the slow column alone).
+     - the layout unchanged (+25.5 ps); group arrival at FF within the plan,
+       at SS G_merge_0 at -30.5 ps against -20 ps
+     - yes
+   * - 13
+     - The input hold gap 8 ps (the flat mean comes 7.6 ps before sign-off's
+       at FF; flat hold read +6.3 ps on the scan port registers' inputs).
+     - layout +10.1 ps, sign-off +17.4 / +11.6 ps; flat hold still +6.3 ps,
+       since the gaps covered the pixel inputs alone
+     - yes, with 14
+   * - 14
+     - The scan inputs of the clk chains keep the gap too.
+     - layout +17.8 ps, sign-off +18.0 / +11.4 ps; flat setup / hold / skew
+       +26.41 / +9.50 / 54.0 ps
+     - yes: the final layout
+   * - 15
+     - The slice's budgets from the routed top with the origin at the clock
+       pin (150 ps for ``lane_in``, 550 ps for the other inputs, 260 ps for
+       ``scan_en`` and ``test_mode``, 140 ps for ``adv``, 210 ps for
+       ``lane_out``, 600 ps for the other outputs).
+     - slice layout +30.1 ps; the top on its views -11.2 ps
+     - no: the budgets stay open (below)
 
 What was not tried, or was not checked
 --------------------------------------

@@ -49,6 +49,8 @@ proc unit {name} {
         return "slice pin"
     }
     set first [lindex [split [regsub -all {\[\d+\]} $inst {[*]}] .] 0]
+    # numbered cells of one kind, such as the scan port registers and the spares, are one unit
+    regsub {_\d+$} $first {_*} first
     if {[string index $first 0] eq "_" || [string match clkbuf* $first] || [string match rebuffer* $first]} {
         return "glue"
     }
