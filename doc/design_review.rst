@@ -524,7 +524,9 @@ table above as 38 to 42.
        from register to register over a whole period.
      - sign-off ``slack`` in func and bist (the scan ports leave the worst
        paths); ``scan-test`` through every chain with its new length; the
-       grade's equivalence proof
+       grade's equivalence proof (``make grade-speed-equiv``), which stands
+       in for sign-off's ``equiv`` on the slices' scan inputs, open as a tool
+       row
    * - 42
      - The cross-check against the 1.06 GHz limits fails by construction with
        scaled budgets. Lesser points: the port-register bound is 41.6 ps; the

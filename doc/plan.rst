@@ -1312,7 +1312,13 @@ the ports meet the pixel budgets with no exception. Each flop's QN inverts its
 chain; the scan test traces every chain with its new length and polarity.
 The grade's equivalence proof takes the slices' scan inputs from the ports in
 a copy of the netlist, as the RTL does, since the slice's RTL reads no scan
-input.
+input. Sign-off's own ``equiv`` compares the slices' scan inputs as macro
+inputs against the synthesised netlist, in which they are the scan ports, and
+its ``[[inserted]]`` entry names top ports alone, so that item stands open as
+a tool row with the grade's proof in its place. Registers written in the RTL
+would let sign-off compare them, but synthesis would then take them as plain
+flops, and the scan swap and stitch would have to leave them out of the top's
+chains and the scan tracer pass through them; that is not done.
 
 Clock plans
 ~~~~~~~~~~~
