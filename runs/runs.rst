@@ -382,3 +382,33 @@ file named.
      - 0 (router), drc PASS
      - 3,471 (own cells with spares)
      - make_signoff.rst, top_revision2.rst
+   * - speed grade trial at 833 ps (slice, top)
+     - 811a5fb
+     - layout's extraction at SS (func)
+     - +1.7 (slice), -64.0 (top)
+     - 
+     - +10.1, +10.2
+     - 0
+     - 0 (router)
+     - 
+     - speed_grade.rst
+   * - speed grade, attempt 14 (the final layout), sign-off ``slack``
+     - cec33fa
+     - sign-off (slack)
+     - +18.0 (top)
+     - 0
+     - +11.4
+     - 0
+     - 0 (router)
+     - 
+     - speed_grade.rst
+   * - make signoff, clean checkout: release 1.5
+     - 9e404b5
+     - slice SIGNOFF PASS (29, goals 3 of 3); top SIGNOFF FAIL (27 passed; equiv, rtl on the slices' scan inputs, tool rows since)
+     - +40.1 (slice), +18.0 (top)
+     - 0
+     - +9.1 (slice), +11.4 (top)
+     - 0
+     - 0 (router), drc PASS
+     - 1,712.9 (slice), 3,760.3 (top, own cells with spares)
+     - make_signoff.rst, speed_grade.rst

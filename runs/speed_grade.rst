@@ -16,12 +16,168 @@ is the layout tool's own timing on its extracted wires at SS in func, read by
 
 .. image:: tcf_1200_final.png
 
+Results
+-------
+
+From ``make signoff`` on a clean checkout of 9e404b5 (make signoff record,
+Release 1.5), which stopped at the top's sign-off; the own checks ran from the
+same build after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (943 ps)
+     - release 1.5 (833 ps)
+     - target
+   * - sign-off setup / hold, slice
+     - +62.8 / +9.6 ps
+     - +40.1 / +9.1 ps
+     - at least +15 / +8 ps: met
+   * - sign-off setup / hold, top
+     - +35.7 / +10.3 ps
+     - +18.0 / +11.4 ps
+     - at least +15 / +8 ps: met
+   * - sign-off verdict, slice / top
+     - PASS / PASS
+     - PASS / FAIL on equiv and rtl (the slices' scan inputs; tool rows
+       since, so OPEN)
+     - SIGNOFF PASS: missed at the top
+   * - flat setup / hold / skew
+     - +29.29 / +9.57 / 37.0 ps
+     - +26.41 / +9.50 / 54.0 ps
+     - at least +10 / +8 ps, at most 100 ps: met
+   * - port registers against sign-off's mean
+     - within 47 ps
+     - 12.1 ps at SS at most
+     - within 41.6 ps: met
+   * - cells after layout, slice / top without spares
+     - 12,082 / 22,097
+     - 11,860 / 25,180
+     - at most 13,290 / 24,306: slice met, top missed by 874
+   * - SLVT share, slice / top / all
+     - about 1% / 10.85% / 2.75%
+     - 1.26% / 23.56% / 6.18%
+     - at most 35%: met
+   * - standard-cell power at the workload (TT), slice / top
+     - 23.3 / 18.64 mW
+     - 26.4 / 22.36 mW
+     - at most 27.96 / 22.37 mW: met
+   * - hold cells at the top (scan paths)
+     - 716 (124)
+     - 2,158 (758)
+     - at most 1,500: missed
+   * - idle standard-cell power
+     - 9.5%
+     - 9.7%
+     - at most 15%: met
+   * - static IR drop at 1.25 times the peak, memories at 3.40 mW
+     - VDD 1.58%, VSS 1.42% (3 mW)
+     - VDD 1.811%, VSS 1.711%; from sign-off's drops 2.127%
+     - at most 3%: met
+   * - IR shares at the peak, slice / top
+     - 0.320% / 1.17%
+     - 0.416% / 1.329%
+     - at most 0.8% / 1.6%: met
+   * - latency / frame from the bench at 833 ps
+     - 11 / 1,035 cycles
+     - 11 / 1,035 cycles
+     - 11 / 1,035: met
+   * - memory BIST on the final netlists at 833 ps
+     - 32
+     - 32
+     - 32: met
+   * - group arrival against the plan
+     - every group within 10 ps
+     - every group at FF; at SS all but G_merge_0 (-30.5 ps against -20)
+     - within 10 ps: missed by 0.5 ps at SS, open
+
+The top's cells and hold cells come from the route and tree stages' setup
+repair aimed at +25 ps (1,558 cells of setup repair and timed placement on
+attempt 10's layout) and from the ECO's hold margin of 12 ps, which pads some
+700 scan ends more than 8.5 ps did; at 20 ps and 10 ps the top missed its
+setup goal by the layout's extraction (attempt 11), so the two targets stay
+missed. Hold cells by the ends that they pad: inputs 442, slice to top 528,
+scan inside the top 758, the APB side 24, others 405.
+
+SLVT cells by path class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-vt-classes`` on the final layout: each SLVT cell under the class
+of the worst setup path through its output at SS. The layout tool's repair
+sizes and buffers first and swaps the threshold where a path still needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SLVT cells
+     - by class
+   * - slice
+     - 150 of 11,860 (1.26%)
+     - the window's products into the S2 window registers 74, the slope
+       registers into the product registers 62, S0's lanes into the window 4,
+       into the memories 6, other 4
+   * - top
+     - 6,321 of 26,620 (23.75%; 23.56% of the 26,824 that the SLVT share
+       counts)
+     - ``flt_ready`` into T3 3,472, ``pix_valid`` into T0 1,009, within T3
+       513, T3 to ``flt_data`` 237, within the counters 168, the clock tree
+       154, ``pix_data`` into T0 152, T2 into the counters 143, within T0
+       127, T0 and the sequencer 147, the scan ports into their registers 32,
+       other 167
+
+Slice groups and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's latency plan on the final slice (``make grade-slice-groups``):
+the S2 window registers at +43.6 ps against the slice's mean of 182.5 ps at
+SS (from +42.3 to +45.1 ps), and at +22.6 ps against 106.9 ps at FF.
+
+The slice's budgets as the final routed top sets them (``make
+grade-budgets``), counted from the slice's mean register arrival with the
+origin at its clock pin, against the budgets in force, which the first
+derivation gave with the slice's clock-to-output counted into the mean
+(specification, Speed grade at 1.2 GHz, Budgets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - routed top (ps)
+     - in force
+   * - ``lane_in`` (T1 to S0)
+     - 129.9
+     - 260 ps
+   * - the control word (``ctrl_*``)
+     - 333.7 to 473.4
+     - 260 ps
+   * - ``win_base``, ``win_slope``, ``bist_*``, ``rst``, ``scan_in``
+     - 398.8 to 520.2
+     - 260 ps
+   * - ``adv``
+     - 118.6
+     - 20 ps
+   * - ``lane_out`` (S4 to T2)
+     - 183.5
+     - 500 ps
+   * - ``bist_fail``, ``scan_out``
+     - 574.7, 486.3
+     - 500 ps
+
+The inputs other than the lanes, and ``adv``, arrive later than the budgets in
+force say, and ``bist_fail`` is needed earlier; the slice's input and output
+registers stand at its edge, and the flat timing of both levels, which times
+all of these paths, passes at +26.41 / +9.50 ps. A slice laid out with budgets
+from the routed top's figures left the top at -11.2 ps (attempt 15); the
+rederived budgets stay open.
+
 Trial at 833 ps
 ---------------
 
 Release 1.4's scripts with the period, the budgets and the memories' power
-changed alone (the first commit of ``flow/grade.mk``, whose overlay held the
-two constraint files): the slice synthesized and laid out at 833 ps with its
+changed alone (811a5fb, the first commit of ``flow/grade.mk``, whose overlay
+held the two constraint files): the slice synthesized and laid out at 833 ps with its
 1.06 GHz port budgets, and the top on the trial slice's views.
 
 .. list-table::
