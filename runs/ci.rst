@@ -30,6 +30,11 @@ its exit.
        running its early checks
      - 983 s (16.4 min)
      - passed
+   * - 87c3c7c
+     - six lanes side by side, the sixth with the 1.2 GHz grade's flow and
+       early checks; run beside the release run of release 1.5, not alone
+     - 1,068 s (17.8 min)
+     - passed
 
 Release 1.3's 23 minutes were measured while ``make signoff`` shared the
 machine.
@@ -96,3 +101,16 @@ makes it 308 s longer; it stays the longest lane, within the aim.
    ci lane ci-function-change: passed in 397 s
    ci lane ci-early: passed in 975 s
    ci: 5 passed, 0 failed, 981 s
+
+Lanes with the 1.2 GHz grade (87c3c7c)
+--------------------------------------
+
+A sixth lane, ``ci-grade``, synthesizes the grade's slice, places it and runs
+its gate, floorplan check and the equivalence of its placed netlist, then its
+early constraint checks at 833 ps; then it lays the slice out to its views,
+places the grade's top on them and runs the top's early checks. The run was
+made beside the release run of release 1.5 on another build, so its time is
+not a time alone: the early lane took 1,056 s, the top's function lane 469 s,
+the change's 407 s, the ECO's 330 s, the grade's lane 570 s and the slice's
+function lane 9 s, 1,068 s in all. The grade's lane alone, beside make
+signoff's top sign-off, took 8.3 minutes.

@@ -423,4 +423,8 @@ the report's 10 ps, which the route stage's setup repair moved with the clock
 tree (runs/speed_grade.rst). ``--record`` added the slice's and the top's
 figures to runs/signoff.csv.
 
-@RELEASE_TEXT@
+The release run (``--release``) of the grade's top on that build, with the
+pending rows of eed537f, took 52 minutes and gave SIGNOFF FAIL: 28 checks
+passed, the record among them (20 of 20 figures within 2%), and equiv and rtl
+failed on the slices' scan inputs, which a release may not leave open
+(runs/signoff_tcf_1200_release.txt).
