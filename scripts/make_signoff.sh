@@ -97,8 +97,7 @@ checks=
 if [ "$release" = 1.5 ]; then
     step layout 'wrote .*/tcf\.gds|tcf_revision2/final/gds\.stamp: inputs unchanged' $MAKE grade-layout
     step signoff_tcf_slice_1200 '^PASS:' signoff_level tcf_slice_1200
-    # the grade's sign-off item that stands in signoff/pending (a tool row) leaves its verdict open
-    step signoff_tcf_1200 '^(PASS|OPEN):' signoff_level tcf_1200
+    step signoff_tcf_1200 '^PASS:' signoff_level tcf_1200
     checks=grade-revision2-
 elif [ "$release" = 1.4 ]; then
     step layout 'wrote .*/tcf\.gds|tcf_revision2/final/gds\.stamp: inputs unchanged' \
