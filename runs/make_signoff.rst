@@ -428,3 +428,62 @@ pending rows of eed537f, took 52 minutes and gave SIGNOFF FAIL: 28 checks
 passed, the record among them (20 of 20 figures within 2%), and equiv and rtl
 failed on the slices' scan inputs, which a release may not leave open
 (runs/signoff_tcf_1200_release.txt).
+
+Release 1.5, with the slices' scan inputs held in sign-off's comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``[[inserted]]`` entry of the grade's top now holds the slices' scan
+inputs (``u_slice*/scan_in*``) at 0 beside ``scan_en`` and ``test_mode``: a
+slice reads them on its scan flops' SI pins alone, and its own sign-off
+compares it with ``scan_en`` at 0 and those inputs free, so in functional mode
+their value reaches no output (specification, Speed grade at 1.2 GHz, Scan
+port registers). The two tool rows left signoff/pending, and the script wants
+the top's SIGNOFF PASS. ``make signoff`` ran once on a fresh clone of fb644c1
+with an empty build/ and an empty ``HOME``, with ``SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=8``, and ran end to end in 88 minutes:
+
+.. code-block:: text
+
+   layout: pass (5 min) wrote build/tcf_revision2/final/tcf.gds with 201 cells
+   signoff_tcf_slice_1200: pass (13 min) PASS: setup +40.1 ps, hold +9.1 ps, skew +36.7 ps, ir 0.416%, power 26.4 mW
+   signoff_tcf_1200: pass (48 min) PASS: setup +18.0 ps, hold +11.4 ps, skew +35.1 ps, ir 1.329%, power 233.3 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 6.18% of all cells, top 23.56%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (3 min) idle power passes: 9.7% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 2.127% against 3%
+   ir-report: pass (4 min) ir-report: pass, VDD 1.811%, VSS 1.711% (limit 3.0%)
+   flat-timing: pass (0 min) worst setup +26.41 ps, hold +9.50 ps, skew 54.0 ps
+   equiv: pass (0 min) speed grade equivalence: pass
+   equiv-selftest: pass (0 min) speed grade equivalence self-test: pass
+   read-clear-netlist: pass (0 min) read-clear netlist: pass
+   group-arrival: OPEN, listed in signoff/pending (exit 2, 0 min) group arrival: pass [build/make_signoff/group-arrival.log]
+   group-arrival-selftest: pass (0 min) group arrival self-test: pass
+   row-hold: pass (0 min)   3   u_slice3 u_slice7          24.2         22.7             88.9
+   trunks: pass (0 min) trunk layers: pass, 0.2% outside M5,M6,M7 (limit 10%)
+   trunks-selftest: pass (2 min) trunk layers self-test: pass
+   repair-groups: pass (0 min) top cells 26824 with 1644 spare cells, 4914 long-wire buffers
+   spares: pass (0 min) spares: pass
+   spare-dry-map: pass (2 min) the 1.1 change fits in the north cluster, with 245 spares left (7 flop, 58 inverter, 135 buffer, 4 AND-OR 4-in, 3 AND-OR 6-in, 7 OR-AND 4-in, 11 NAND/NOR, 20 XOR)
+   top-power: pass (0 min) workload       22.3563     0.1824            22.1739         1644
+   handoff: pass (6 min) 21 files in build/handoff
+   make signoff: OPEN (1 own checks listed in signoff/pending) after 88 min
+
+The layout is the one that 9e404b5 built, byte for byte (the top's DEF and
+its timing reports are equal). Both levels gave SIGNOFF PASS, with 29 checks
+each; the top's ``equiv`` and ``rtl`` passed with the note "compared only with
+scan_en = 0, test_mode = 0, u_slice*/scan_in* = 0", and ``rtl`` decided every
+register, the 25 counter registers that it left undecided beside the unmatched
+scan inputs among them (runs/signoff_tcf_1200.txt,
+runs/signoff_tcf_slice_1200.txt). The group arrival step's figure line is the
+FF report's ``pass``; its SS report fails on G_merge_0 at -30.5 ps against the
+plan's -20 ps, open in signoff/pending. ``--record`` wrote the same figures to
+runs/signoff.csv as the run on 9e404b5.
+
+The release run (``--release``) of the grade's top on that build took 49
+minutes and gave SIGNOFF PASS: 30 checks passed, the record among them (20 of
+20 figures within 2%), with the same notes on equiv and rtl
+(runs/signoff_tcf_1200_release.txt). Sign-off refuses ``--record`` beside
+``--release``, so the figures were recorded by make signoff.
+

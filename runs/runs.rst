@@ -404,7 +404,7 @@ file named.
      - speed_grade.rst
    * - make signoff, clean checkout: release 1.5
      - 9e404b5
-     - slice SIGNOFF PASS (29, goals 3 of 3); top SIGNOFF FAIL (27 passed; equiv, rtl on the slices' scan inputs, tool rows since)
+     - slice SIGNOFF PASS (29, goals 3 of 3); top SIGNOFF FAIL (27 passed; equiv, rtl on the slices' scan inputs, held in sign-off's comparison from fb644c1)
      - +40.1 (slice), +18.0 (top)
      - 0
      - +9.1 (slice), +11.4 (top)
@@ -412,3 +412,23 @@ file named.
      - 0 (router), drc PASS
      - 1,712.9 (slice), 3,760.3 (top, own cells with spares)
      - make_signoff.rst, speed_grade.rst
+   * - make signoff, clean checkout: release 1.5, the slices' scan inputs held in sign-off's comparison
+     - fb644c1
+     - slice SIGNOFF PASS (29, goals 3 of 3); top SIGNOFF PASS (29, goals 5 of 5); release run SIGNOFF PASS (30, record 20 of 20)
+     - +40.1 (slice), +18.0 (top)
+     - 0
+     - +9.1 (slice), +11.4 (top)
+     - 0
+     - 0 (router), drc PASS
+     - 1,712.9 (slice), 3,760.3 (top, own cells with spares)
+     - make_signoff.rst, speed_grade.rst
+   * - speed grade, attempts 16 to 18 (not taken)
+     - fb644c1 with each attempt's files
+     - layout's extraction at SS (func)
+     - -1.95, +14.8, +0.6 (top)
+     -
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - speed_grade.rst
