@@ -523,10 +523,10 @@ table above as 38 to 42.
        clock gate (the plan's scan port registers), so the long scan nets run
        from register to register over a whole period.
      - sign-off ``slack`` in func and bist (the scan ports leave the worst
-       paths); ``scan-test`` through every chain with its new length; the
-       grade's equivalence proof (``make grade-speed-equiv``), which stands
-       in for sign-off's ``equiv`` on the slices' scan inputs, open as a tool
-       row
+       paths); ``scan-test`` through every chain with its new length;
+       sign-off's ``equiv`` and ``rtl`` with the slices' scan inputs held at
+       0 beside ``scan_en`` and ``test_mode``, and the grade's own
+       equivalence proof (``make grade-speed-equiv``)
    * - 42
      - The cross-check against the 1.06 GHz limits fails by construction with
        scaled budgets. Lesser points: the port-register bound is 41.6 ps; the

@@ -1293,7 +1293,11 @@ next edge, well inside the budgets in force, while the control word, the
 window words, ``adv`` and the BIST inputs arrive later than the budgets say.
 A slice laid out with budgets from the last column (150, 550, 140, 210 and
 600 ps) left the top at -11.2 ps by the layout's extraction, and was not
-taken; the rederived budgets stay open (the grade's run record). Flat timing
+taken; with the branch delay cells upsized in place of a second cell in series
+it left the top at -1.95 ps, and with budgets raised only where the routed top
+binds the slice more (the lanes kept at 260 and 500 ps) at +0.6 ps. The
+rederived budgets stay open after these three attempts (the grade's run
+record). Flat timing
 across both levels, which times every one of these paths through both
 netlists, passes: the slice's input and output registers stand at its edge.
 
@@ -1310,15 +1314,15 @@ chain, which grows from 548 to 550 flops. The long scan nets across the spine
 then run from register to register over a whole period in func and bist, and
 the ports meet the pixel budgets with no exception. Each flop's QN inverts its
 chain; the scan test traces every chain with its new length and polarity.
-The grade's equivalence proof takes the slices' scan inputs from the ports in
-a copy of the netlist, as the RTL does, since the slice's RTL reads no scan
-input. Sign-off's own ``equiv`` compares the slices' scan inputs as macro
-inputs against the synthesised netlist, in which they are the scan ports, and
-its ``[[inserted]]`` entry names top ports alone, so that item stands open as
-a tool row with the grade's proof in its place. Registers written in the RTL
-would let sign-off compare them, but synthesis would then take them as plain
-flops, and the scan swap and stitch would have to leave them out of the top's
-chains and the scan tracer pass through them; that is not done.
+Sign-off's ``equiv`` and ``rtl`` compare the functional mode, with
+``scan_en`` and ``test_mode`` at 0, and hold the slices' scan inputs
+(``u_slice*/scan_in*``) at 0 as well: the scan port registers drive them in the
+final top, while the RTL and the synthesised netlist take them from the ports,
+and a slice reads its scan inputs on its scan flops' SI pins alone, which its
+own sign-off compares with ``scan_en`` at 0 and the scan inputs free, so their
+value reaches no output in functional mode. The grade's own equivalence proof
+(``make grade-speed-equiv``) runs beside them and takes the slices' scan
+inputs from the ports in a copy of the netlist, as the RTL does.
 
 Clock plans
 ~~~~~~~~~~~

@@ -19,9 +19,9 @@ is the layout tool's own timing on its extracted wires at SS in func, read by
 Results
 -------
 
-From ``make signoff`` on a clean checkout of 9e404b5 (make signoff record,
-Release 1.5), which stopped at the top's sign-off; the own checks ran from the
-same build after it.
+From ``make signoff`` on a clean checkout of fb644c1 (make signoff record,
+Release 1.5, with the slices' scan inputs held in sign-off's comparison),
+which built the same layout as 9e404b5 byte for byte and ran end to end.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +40,9 @@ same build after it.
      - at least +15 / +8 ps: met
    * - sign-off verdict, slice / top
      - PASS / PASS
-     - PASS / FAIL on equiv and rtl (the slices' scan inputs; tool rows
-       since, so OPEN)
-     - SIGNOFF PASS: missed at the top
+     - PASS / PASS (make signoff on fb644c1, with the slices' scan inputs
+       held at 0 in sign-off's comparison; FAIL on equiv and rtl on 9e404b5)
+     - SIGNOFF PASS: met
    * - flat setup / hold / skew
      - +29.29 / +9.57 / 37.0 ps
      - +26.41 / +9.50 / 54.0 ps
@@ -54,7 +54,7 @@ same build after it.
    * - cells after layout, slice / top without spares
      - 12,082 / 22,097
      - 11,860 / 25,180
-     - at most 13,290 / 24,306: slice met, top missed by 874
+     - at most 13,290 / 24,306: slice met, top missed by 874 (pending)
    * - SLVT share, slice / top / all
      - about 1% / 10.85% / 2.75%
      - 1.26% / 23.56% / 6.18%
@@ -66,7 +66,7 @@ same build after it.
    * - hold cells at the top (scan paths)
      - 716 (124)
      - 2,158 (758)
-     - at most 1,500: missed
+     - at most 1,500: missed (pending)
    * - idle standard-cell power
      - 9.5%
      - 9.7%
@@ -96,9 +96,13 @@ The top's cells and hold cells come from the route and tree stages' setup
 repair aimed at +25 ps (1,558 cells of setup repair and timed placement on
 attempt 10's layout) and from the ECO's hold margin of 12 ps, which pads some
 700 scan ends more than 8.5 ps did; at 20 ps and 10 ps the top missed its
-setup goal by the layout's extraction (attempt 11), so the two targets stay
-missed. Hold cells by the ends that they pad: inputs 442, slice to top 528,
-scan inside the top 758, the APB side 24, others 405.
+setup goal by the layout's extraction (attempt 11). Upsizing the branch delay
+cells in place of a second cell in series gave 2,178 hold cells on the final
+slice (attempt 17); the fewest, 24,402 cells and 1,248 hold cells, came with
+rederived slice budgets and the top at -1.95 ps (attempt 16), whose tree stage
+took its setup repair back. The two targets stay missed, in signoff/pending
+(``top-cells``, ``hold-cells``). Hold cells by the ends that they pad: inputs
+442, slice to top 528, scan inside the top 758, the APB side 24, others 405.
 
 SLVT cells by path class
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,8 +173,12 @@ The inputs other than the lanes, and ``adv``, arrive later than the budgets in
 force say, and ``bist_fail`` is needed earlier; the slice's input and output
 registers stand at its edge, and the flat timing of both levels, which times
 all of these paths, passes at +26.41 / +9.50 ps. A slice laid out with budgets
-from the routed top's figures left the top at -11.2 ps (attempt 15); the
-rederived budgets stay open.
+from the routed top's figures left the top at -11.2 ps (attempt 15), and
+two more attempts with rederived budgets (16, 18) left it at -1.95 and +0.6
+ps by the layout: every change of the slice's views gives the top another
+placement, and the top's setup after the tree and route stages' repair has
+moved by 15 to 30 ps between such layouts. The rederived budgets stay open
+after the three attempts.
 
 Trial at 833 ps
 ---------------
@@ -399,8 +407,40 @@ kept stays in every later attempt.
        pin (150 ps for ``lane_in``, 550 ps for the other inputs, 260 ps for
        ``scan_en`` and ``test_mode``, 140 ps for ``adv``, 210 ps for
        ``lane_out``, 600 ps for the other outputs).
-     - slice layout +30.1 ps; the top on its views -11.2 ps
+     - slice layout +30.1 ps; the top on its views -11.2 ps (T2 row 2 into
+       the counters through two branch delay cells in series, 82 ps, and
+       ``flt_ready`` into T3)
      - no: the budgets stay open (below)
+   * - 16
+     - The budgets of 15 again, and a branch that already starts at a delay
+       cell of an earlier round takes that cell's next size in place of a
+       second cell in series, with the branch's setup counted after the added
+       delay (403 of the route stage's 530 branch cells in 15 went in ahead
+       of another).
+     - slice sign-off ``slack`` +34.2 / +9.6 ps on the slice of 15; top
+       layout -1.95 ps (``flt_ready`` into T3; +0.5 ps by the classes);
+       top cells 24,402 without spares, hold cells 1,248. The detail
+       placement stage's repair left T3's ``flt_valid`` path at -39 ps (the
+       head entry's valid out through three planned repeaters north and back
+       again), and the tree stage's setup repair was taken back whole, since
+       that path came out 4.6 ps worse
+     - no
+   * - 17
+     - The branch cells of 16 alone, on the final slice, to see what the
+       upsizing gives by itself.
+     - top layout +14.8 ps (``pix_valid`` into T0); hold cells 2,178, top
+       cells 25,097: the final layout stacks 75 of its 522 branch cells, and
+       the upsizing gains nothing there
+     - no
+   * - 18
+     - The slice's budgets only where the routed top binds the slice more
+       than the budgets in force (550 ps for the inputs but the lanes, 140 ps
+       for ``adv``, 600 ps for the outputs but the lanes), the lanes kept at
+       260 and 500 ps, which the routed top's 129.9 and 183.5 ps lie within:
+       each budget then holds what the routed top gives.
+     - top layout +0.6 ps (T2 into the counters); top cells 26,093, hold
+       cells 1,931
+     - no: the budgets stay open
 
 What was not tried, or was not checked
 --------------------------------------

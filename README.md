@@ -22,12 +22,10 @@ margin (runs/speed_grade.rst). Release 1.4, the 1.06 GHz grade, is still built
 by `make signoff RELEASE=1.4`, and the older releases as before.
 
 The release 1.5 figures below come from `make signoff` on a clean checkout of
-commit 9e404b5 with an empty build and an empty `HOME`, with `--record`, which
-stopped after 62 minutes at the top's sign-off (equiv and rtl, below), from the
-own checks and the hand-off run from the same build by the script's own steps
-after it (runs/make_signoff.rst), and from the release run on that build.
-Later commits add the pending rows, records and documents and change no stage.
-The release 1.4 column is that release's record.
+commit fb644c1 with an empty build and an empty `HOME`, with `--record`, and
+from the release run on that build (runs/make_signoff.rst). Later commits add
+records, pending rows and documents and change no stage. The release 1.4
+column is that release's record.
 
 ![routed top level of release 1.5](runs/tcf_1200_final.png)
 
@@ -44,10 +42,10 @@ The release 1.4 column is that release's record.
 | clock skew across the hierarchy | 100 ps | 54.0 ps | 37.0 ps | `make grade-revision2-flat-timing` |
 | clock arrival by register group | each group within 10 ps of its plan | at FF every group; at SS every group but G_merge_0, at -30.5 ps against -20 ps (open) | every group | `make grade-revision2-group-arrival` |
 | port registers | grade 41.6 ps of sign-off's mean | within | within 47 ps | sign-off `clocks` |
-| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / FAIL on equiv and rtl (tool rows since: OPEN) / FAIL on the same two | PASS / PASS / PASS | sign-off, `--release` |
+| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | sign-off, `--release` |
 | slice cells after layout | grade 13,290 | 11,860 | 12,082 | `make grade-revision2-vt-share` |
-| top's own cells after layout, spares apart | grade 24,306 | 25,180 (and 1,644 spares): missed | 22,097 | `make grade-revision2-groups` |
-| hold buffers and delay cells at the top | grade 1,500 | 2,158 (scan paths 758): missed | 716 (124) | `make grade-revision2-groups` |
+| top's own cells after layout, spares apart | grade 24,306 | 25,180 (and 1,644 spares): missed, pending | 22,097 | `make grade-revision2-groups` |
+| hold buffers and delay cells at the top | grade 1,500 | 2,158 (scan paths 758): missed, pending | 716 (124) | `make grade-revision2-groups` |
 | standard-cell power at the workload (TT), slice / top | grade 27.96 / 22.37 mW | 26.4 / 22.36 mW (0.18 mW of the top's in the spares) | 23.3 / 18.64 mW | sign-off `power` (slice), `make grade-revision2-top-power` |
 | SLVT share of cells (final netlists) | 35% at each level | slice 1.26%, top 23.56%, total 6.18% | slice about 1%, top 10.85%, total 2.75% | `make grade-revision2-vt-share` |
 | planned repeaters' trunk wire outside M5 to M7 | revision 10% | 0.2% | 0.2% | `make grade-revision2-trunks` |
@@ -58,7 +56,7 @@ The release 1.4 column is that release's record.
 | memory BIST on the final netlists | all 32 pass | 32 pass | 32 pass | `make grade-revision2-bist-netlist`, sign-off `gatesim` |
 | scan chains | 1,000 flip-flops, one clock each | slice 4 x 548; the 32 chains through the slices 550 with their scan port registers; top 6 x 650, 649, 70 | slice 4 x 548; top 6 x 650, 649, 70 | `make grade-revision2-scan-test` |
 | spare cells; the 1.1 change mapped onto the north cluster | fits | 1,644; fits | 1,644; fits, 106 left | `make grade-revision2-spares`, `grade-revision2-spare-dry-map` |
-| equivalence of the final top | proved | sign-off `equiv` open on the slices' 32 scan inputs (tool row); the grade's proof equivalent | proved | sign-off `equiv`, `make grade-speed-equiv` |
+| equivalence of the final top | proved | proved (the slices' scan inputs held at 0 with `scan_en`); the grade's proof equivalent | proved | sign-off `equiv`, `rtl`, `make grade-speed-equiv` |
 | top's own cells (synthesis) | 30,000 | 13,790 | 13,840 | sign-off `size` |
 | coverage, mutants (top) | 90%; 85% and 70% | lines 100%, branches 99.5%; mutants 96.7% and 90% | lines 100%, branches 99.5%; mutants 96.7% and 90% | sign-off `coverage`, `mutants` |
 | DRC, LVS | no marker | both levels pass (sampled windows) | both levels pass (sampled windows) | sign-off `drc`, `lvs` |
@@ -71,46 +69,48 @@ stated memory power.
 
 ## State
 
-Release 1.5 was built by one `make signoff` on a clean checkout of 9e404b5
-with an empty build and an empty `HOME`. It laid both levels out at 833 ps
-and the slice gave SIGNOFF PASS (29 checks, its goals of +15 / +8 ps among
-them, with +40.1 / +9.1 ps). The top's sign-off passed 27 checks, its
-slack (+18.0 / +11.4 ps against the goals of +15 / +8), clocks, sdc,
-bench at 833 ps, gatesim, drc and lvs among them, and failed two, `equiv` and
-`rtl`, on the slices' 32 scan inputs, which the grade's scan port registers
-drive and which sign-off's `[[inserted]]` entry cannot name, since it takes
-top ports alone; `rtl` also left 25 of the counters' registers undecided
-beside them. make signoff stopped there, so the own checks and the hand-off
-ran from the same build by the same steps after it (runs/make_signoff.rst).
-Both items now stand in signoff/pending as tool rows, with the grade's own
-proof in their place: the final top is equivalent to release 1.3's RTL with
-the slices' scan inputs taken from the ports in a copy of the netlist, and
-its self-test fails as it should. With them the top's verdict reads SIGNOFF
-OPEN; the release run (`--release`) on that build, which allows nothing
-open, gave SIGNOFF FAIL on the same two in 52 minutes, with 28 checks passed,
-the record among them (20 of 20 figures, runs/signoff_tcf_1200_release.txt).
+Release 1.5 was built by one `make signoff` on a clean checkout of fb644c1
+with an empty build and an empty `HOME`, with `--record`
+(runs/make_signoff.rst). It laid both levels out at 833 ps, and both gave
+SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against its goals of
++15 / +8 ps), the top with 29 (+18.0 / +11.4 ps, clocks, sdc, bench at 833
+ps, gatesim, equiv, rtl, drc, lvs, coverage and mutants among them). Sign-off's
+`equiv` and `rtl` on the top hold the slices' scan inputs at 0 beside
+`scan_en` and `test_mode`, since the grade's scan port registers drive them
+in the final top while the RTL takes them from the ports, and a slice reads
+them on its scan flops alone (doc/plan.rst, Speed grade at 1.2 GHz, Scan port
+registers); the grade's own proof (`make grade-speed-equiv`) runs beside them.
+The layout is byte for byte the one that 9e404b5 built, whose sign-off of the
+top failed those two checks on the slices' scan inputs before the change.
+The release run (`--release`) on that build gave SIGNOFF PASS in 49
+minutes, with 30 checks passed, the record among them (20 of 20 figures,
+runs/signoff_tcf_1200_release.txt); `--record` ran with make signoff, since
+sign-off refuses it beside `--release`.
 
-Every other own check passed on the grade's layout: the scan test through all
-40 chains (the 32 through the slices 550 flops long), the four-state run, the
-SLVT share, BIST on all 32 macros at 833 ps, idle power, both IR figures, flat
-timing (+26.41 / +9.50 ps, skew 54.0 ps), the read-clear bench runs on the
-final netlist, the group arrival self-test, row hold, the trunk layers and
-their self-test, the repair groups, the spare checks, the dry mapping and the
-top's power, and the hand-off (21 files). The group arrival report
-fails at SS on G_merge_0 alone (-30.5 ps against its plan of -20 ps, 0.5 ps
-past the report's bound), and stands open in signoff/pending. CI (`make ci`) passed on a clean clone of 87c3c7c in 17.8 minutes, its six
-parts side by side, beside the release run and so not alone (runs/ci.rst).
+Every own check passed on the grade's layout but one: the scan test through
+all 40 chains (the 32 through the slices 550 flops long), the four-state run,
+the SLVT share, BIST on all 32 macros at 833 ps, idle power, both IR figures,
+flat timing (+26.41 / +9.50 ps, skew 54.0 ps), the grade's equivalence proof
+and its self-test, the read-clear bench runs on the final netlist, the group
+arrival self-test, row hold, the trunk layers and their self-test, the repair
+groups, the spare checks, the dry mapping and the top's power, and the
+hand-off (21 files). The group arrival report fails at SS on G_merge_0 alone
+(-30.5 ps against its plan of -20 ps, 0.5 ps past the report's bound), and
+stands open in signoff/pending.
+CI (`make ci`) ran on a clean clone of the landing commit (runs/ci.rst).
 
 Of the grade's targets, release 1.5 meets sign-off setup and hold at both
 levels, flat setup, hold and skew, the port registers' 41.6 ps, the slice's
 cells, the SLVT shares, both levels' power at the workload (the top's 22.36
 mW against 22.37), idle power, every IR figure, latency 11 and frame 1,035
-cycles at 833 ps and BIST on all 32 macros. It misses two
-(runs/speed_grade.rst): the top's own cells after layout (25,180 against
-24,306) and its hold cells (2,158, 758 of them on scan paths, against 1,500),
-both from the route stage's setup repair aimed at +25 ps and the ECO's hold
-margin of 12 ps, without which the top did not meet its setup goal
-(attempts 9 and 11).
+cycles at 833 ps and BIST on all 32 macros. It misses two, which stand in
+signoff/pending with their best figures (runs/speed_grade.rst): the top's own
+cells after layout (25,180 against 24,306) and its hold cells (2,158, 758 of
+them on scan paths, against 1,500), both from the tree and route stages'
+setup repair aimed at +25 ps and the ECO's hold margin of 12 ps, without which
+the top did not meet its setup goal (attempts 9 and 11). Attempt 16 gave
+24,402 cells and 1,248 hold cells, with rederived slice budgets, but left the
+top at -1.95 ps by the layout.
 
 Releases 1.4, 1.3.1, 1.2, 1.1 and 1.0 are still built by the same make: `make
 signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and
@@ -121,17 +121,16 @@ whole sign-offs were not run again.
 
 Open, and listed in the run records:
 
-* sign-off's `equiv` and `rtl` on the grade's top, on the slices' scan inputs
-  (tool rows in signoff/pending, the grade's own proof in their place);
-  registers written in the RTL would let sign-off compare them;
 * the slice's port budgets in force come from a first derivation whose
   origin counted the slice's clock-to-output into its mean; the routed top's
   figures from the clock pin (`lane_in` by 129.9 ps, `lane_out` needed 183.5
   ps before the edge, the window words by 520.2 ps, `adv` by 118.6 ps) stand
-  in doc/plan.rst, and a slice laid out with them left the top at -11.2 ps;
-  flat timing passes on every such path;
+  in doc/plan.rst, and three slices laid out with rederived budgets left the
+  top at -11.2, -1.95 and +0.6 ps by the layout (attempts 15, 16 and 18);
+  flat timing passes on every such path (signoff/pending, `slice-budgets`);
 * the grade's missed targets: the top's own cells (25,180 against 24,306)
-  and hold cells (2,158 against 1,500);
+  and hold cells (2,158 against 1,500) (signoff/pending, `top-cells` and
+  `hold-cells`);
 * the group arrival of G_merge_0 at SS (-30.5 ps against -20 ps), which the
   route stage's setup repair moved with the clock tree;
 * the bench as release 1.3 wrote it fails its APB reset sweep of a
