@@ -35,6 +35,11 @@ its exit.
        early checks; run beside the release run of release 1.5, not alone
      - 1,068 s (17.8 min)
      - passed
+   * - 9b06948
+     - six lanes side by side, alone (release 1.5 with the slices' scan
+       inputs held in the top's sign-off comparison, its records and README)
+     - 982 s (16.4 min)
+     - passed
 
 Release 1.3's 23 minutes were measured while ``make signoff`` shared the
 machine.
@@ -114,3 +119,11 @@ not a time alone: the early lane took 1,056 s, the top's function lane 469 s,
 the change's 407 s, the ECO's 330 s, the grade's lane 570 s and the slice's
 function lane 9 s, 1,068 s in all. The grade's lane alone, beside make
 signoff's top sign-off, took 8.3 minutes.
+
+Alone, with release 1.5 signed off (9b06948)
+--------------------------------------------
+
+The same six lanes, alone on the machine on a fresh clone with an empty build/
+and an empty ``HOME``: the early lane took 968 s, the top's function lane 443
+s, the change's 397 s, the ECO's 317 s, the grade's lane 512 s and the slice's
+function lane 9 s, 982 s in all, within the 20 minutes.

@@ -97,7 +97,8 @@ groups, the spare checks, the dry mapping and the top's power, and the
 hand-off (21 files). The group arrival report fails at SS on G_merge_0 alone
 (-30.5 ps against its plan of -20 ps, 0.5 ps past the report's bound), and
 stands open in signoff/pending.
-CI (`make ci`) ran on a clean clone of the landing commit (runs/ci.rst).
+CI (`make ci`) passed on a clean clone of 9b06948 in 16.4 minutes, alone on
+the machine, its six lanes side by side (runs/ci.rst).
 
 Of the grade's targets, release 1.5 meets sign-off setup and hold at both
 levels, flat setup, hold and skew, the port registers' 41.6 ps, the slice's
