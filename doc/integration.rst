@@ -301,6 +301,16 @@ the SDC of each level and mode with ``clk`` at 833 ps. The hand-off's IR
 report takes each memory at 3.40 mW at 1.25 times the peak workload (2.72 mW
 at the simulated peak): the same energy an access at the faster clock.
 
+The slice's SDC of this grade carries the budgets in force (inputs 260 ps,
+``adv`` 20 ps, outputs 500 ps against the slice's mean register arrival),
+which a first derivation gave; the routed top delivers the control and window
+words and the BIST inputs up to 520 ps and ``adv`` by 119 ps, and needs
+``bist_fail`` 575 ps before the next edge (specification, Speed grade at 1.2
+GHz, Budgets). The slice's Liberty views model its pins from the routed slice,
+so the top's timing and the flat timing of both levels read the real arcs and
+pass; a top of the SoC's own that places the slice must time it by those
+views, not by the budgets, which stay open.
+
 The scan chains through the slices (0 to 31) are registered at their ports:
 each takes a scan flip-flop of its own beside ``scan_in[N]`` and another
 beside ``scan_out[N]`` (``scan_port_in_N``, ``scan_port_out_N``), clocked
