@@ -71,8 +71,9 @@ stated memory power.
 
 Release 1.5 was built by one `make signoff` on a clean checkout of fb644c1
 with an empty build and an empty `HOME`, with `--record`
-(runs/make_signoff.rst). It laid both levels out at 833 ps, and both gave
-SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against its goals of
+(runs/make_signoff.rst), which ran end to end in 88 minutes and ended OPEN
+for one own check listed in signoff/pending (the group arrival, below). It
+laid both levels out at 833 ps, and both gave SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against its goals of
 +15 / +8 ps), the top with 29 (+18.0 / +11.4 ps, clocks, sdc, bench at 833
 ps, gatesim, equiv, rtl, drc, lvs, coverage and mutants among them). Sign-off's
 `equiv` and `rtl` on the top hold the slices' scan inputs at 0 beside
