@@ -487,3 +487,30 @@ minutes and gave SIGNOFF PASS: 30 checks passed, the record among them (20 of
 (runs/signoff_tcf_1200_release.txt). Sign-off refuses ``--record`` beside
 ``--release``, so the figures were recorded by make signoff.
 
+Release 1.4 from the same checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1.4`` ran once on a fresh clone of 9b06948 with an
+empty build/ and an empty ``HOME`` (``SIGNOFF_CORES=8``, the make file's
+default ``--record``), to show that release 1.4 still builds beside the grade's
+make files, and passed in 81 minutes:
+
+.. code-block:: text
+
+   layout: pass (4 min) wrote build/tcf_revision2/final/tcf.gds with 192 cells
+   signoff_tcf_slice: pass (11 min) PASS: setup +62.8 ps, hold +9.6 ps, skew +14.0 ps, ir 0.320%, power 23.3 mW
+   signoff_tcf_revision2: pass (45 min) PASS: setup +35.7 ps, hold +10.3 ps, skew +32.0 ps, ir 1.172%, power 204.7 mW
+   vt-share: pass (0 min) SLVT 2.75% of all cells, top 10.85%
+   flat-timing: pass (0 min) worst setup +29.29 ps, hold +9.57 ps, skew 37.0 ps
+   group-arrival: pass (0 min) group arrival: pass
+   repair-groups: pass (0 min) top cells 23741 with 1644 spare cells, 4838 long-wire buffers
+   top-power: pass (0 min) workload       18.6380     0.1615            18.4765         1644
+   handoff: pass (5 min) 21 files in build/handoff
+   make signoff: PASS after 81 min
+
+Every other own check passed as well (scan test, four-state run, BIST 32,
+idle power 9.5%, both IR figures, the revision's equivalence and self-test,
+read-clear netlist, row hold, trunks, spares, dry mapping). ``--record`` wrote
+the same figures to runs/signoff.csv as release 1.4's record. Releases 1.3.1,
+1.2, 1.1 and 1.0 were not built again.
+

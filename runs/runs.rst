@@ -432,3 +432,13 @@ file named.
      - 0 (router)
      - 
      - speed_grade.rst
+   * - make signoff RELEASE=1.4, clean checkout, beside the grade's make files
+     - 9b06948
+     - slice SIGNOFF PASS (29); second revision SIGNOFF PASS (29); every own check passed
+     - +62.8 (slice), +35.7 (top)
+     - 0
+     - +9.6 (slice), +10.3 (top)
+     - 0
+     - 0 (router), drc PASS
+     - 
+     - make_signoff.rst

@@ -118,8 +118,10 @@ Releases 1.4, 1.3.1, 1.2, 1.1 and 1.0 are still built by the same make: `make
 signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and
 `RELEASE=1.0` (or `ECO=`). No file of theirs changed but shared make files
 that gained the grade's targets (flow/handoff.mk, scripts/make_signoff.sh,
-tools/eqcheck.mk, the Makefile), and their stages' inputs are unchanged; their
-whole sign-offs were not run again.
+tools/eqcheck.mk, the Makefile), and their stages' inputs are unchanged.
+`make signoff RELEASE=1.4` on a clean clone of 9b06948 passed in 81 minutes
+with release 1.4's figures (runs/make_signoff.rst); the older releases' whole
+sign-offs were not run again.
 
 Open, and listed in the run records:
 
