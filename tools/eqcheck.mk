@@ -76,14 +76,14 @@ revision2-equiv: revision2-eqcheck
 revision2-equiv-selftest: change-eqcheck-selftest
 
 # the 1.2 GHz grade's final top (make grade-speed-equiv, run in the grade's folder) against release
-# 1.3's RTL: 1.0's with the count snapshot patches and the metal-only change's own, and none of the
-# grade's, so the proof covers the grade's own changes too. The grade registers the scan ports of
-# the chains through the slices, and the slices' RTL reads no scan input, so the proof takes the
+# 1.5.1's RTL: 1.0's with the count snapshot patches, the metal-only change's own and the class
+# counter correction, and none of the grade's layout changes, so the proof covers those and the
+# correction's patch on the routed top. The grade registers the scan ports of the chains through the slices, and the slices' RTL reads no scan input, so the proof takes the
 # slices' scan inputs from the scan ports in a copy of the netlist, as the RTL does; the input
 # scan port registers then drive nothing there. The scan test checks the scan paths. Its self-test runs the same job on a copy of the final netlist with one lane input
 # bit of a slice tied low.
 SPEED_EQCHECK_DIR = $(REVISION2_DIR)/eqcheck_speed
-SPEED_REFERENCE_PATCHES = $(ECO_PATCHES) eco/miss_read_clear/rtl.patch
+SPEED_REFERENCE_PATCHES = $(ECO_PATCHES) eco/miss_read_clear/rtl.patch eco/speed_grade_repair/rtl.patch
 SPEED_FAULT_SLICE ?= u_slice3
 SPEED_FAULT_BIT ?= 17
 SPEED_SLICE_CHAINS := 4
@@ -92,29 +92,29 @@ speed_scan_in_from_ports = perl -0pe 's\#(tcf_slice\s+u_slice(\d+)\s*\((?:(?!\);
 # $(call speed_eqcheck_run,FOLDER,NETLIST)
 define speed_eqcheck_run
 	rm -rf $(1)
-	mkdir -p $(1)/in $(1)/release_1_3
-	cp -r rtl tb $(1)/release_1_3/
+	mkdir -p $(1)/in $(1)/reference
+	cp -r rtl tb $(1)/reference/
 	for patch in $(SPEED_REFERENCE_PATCHES); do \
-	    patch -d $(1)/release_1_3 -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > /dev/null || exit 1; \
+	    patch -d $(1)/reference -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > /dev/null || exit 1; \
 	done
 	gatesyn ref --top tcf $(addprefix --lib ,$(EQCHECK_LIBS)) --blackbox tcf_slice --remove-port scan_out \
-	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(addprefix $(1)/release_1_3/rtl/,$(notdir $(CHANGE_FILES)))
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(addprefix $(1)/reference/rtl/,$(notdir $(CHANGE_FILES)))
 	$(scan_out_off) $(2) | $(speed_scan_in_from_ports) > $(1)/in/net.v
 	test $$(grep -c 'scan_in\[[0-9]*\], scan_in' $(1)/in/net.v) -eq 8
-	cp -r $(CHANGE_DIR)/synth/stages $(1)/in/stages
+	cp -r $(REPAIR_DIR)/synth/stages $(1)/in/stages
 	sed -e 's|@TOP@|tcf|g' -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	    -e 's|^clock: \[clk\]|clock: [clk, apb_clk]\ncontrol_rule: off|' -e 's|constants: {scan_en: 0}|constants: {scan_en: 0, test_mode: 0}|' \
 	    tools/eqcheck.yaml > $(1)/job.yaml
 endef
 
 .PHONY: speed-eqcheck speed-eqcheck-selftest speed-equiv speed-equiv-selftest
-speed-eqcheck: revision2-final change-synth
+speed-eqcheck: revision2-final repair-synth
 	$(call speed_eqcheck_run,$(SPEED_EQCHECK_DIR),$(REVISION2_DIR)/final/tcf.v)
 	cd $$(realpath $(SPEED_EQCHECK_DIR)) && taskset -c $(TOP_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep 'Verdict' run.log; exit $$status
 	@echo "speed grade equivalence: pass"
 
-speed-eqcheck-selftest: revision2-final change-synth
+speed-eqcheck-selftest: revision2-final repair-synth
 	@mkdir -p $(SPEED_EQCHECK_DIR)_selftest_netlist
 	python3 scripts/netlist_fault.py --instance $(SPEED_FAULT_SLICE) --pin lane_in --bit $(SPEED_FAULT_BIT) --value 0 \
 	    --out $(SPEED_EQCHECK_DIR)_selftest_netlist/tcf.v $(REVISION2_DIR)/final/tcf.v

@@ -14,6 +14,11 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 eco-synth: eco-source
 	$(call stage_run,$(ECO_DIR)/synth/stamp,$(ECO_SOURCE)/stamp tools/synth.tcl flow/cells.tcl constraints/tcf.sdc,$(ECO_DIR)/synth/tcf.v,taskset -c $(SLICE_CPUS) gatesyn tools/synth.tcl tcf $(ECO_DIR)/synth constraints/tcf.sdc $(ECO_FILES) 2>&1 | tee $(ECO_DIR)/synth/log)
 
+# release 1.5.1's corrected RTL, synthesized as the grade's top is, for the counter correction's patch
+.PHONY: repair-synth
+repair-synth: repair-source
+	$(call stage_run,$(REPAIR_DIR)/synth/stamp,$(REPAIR_SOURCE)/stamp tools/synth.tcl flow/cells.tcl constraints/tcf.sdc,$(REPAIR_DIR)/synth/tcf.v,taskset -c $(SLICE_CPUS) gatesyn tools/synth.tcl tcf $(REPAIR_DIR)/synth constraints/tcf.sdc $(REPAIR_FILES) 2>&1 | tee $(REPAIR_DIR)/synth/log)
+
 # the metal-only change's patched RTL, synthesized as the released top was, for its proofs
 .PHONY: change-synth
 change-synth: change-source
