@@ -31,6 +31,7 @@ include flow/revision.mk
 include flow/change.mk
 include flow/revision2.mk
 include flow/grade.mk
+include flow/repair.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command. Its independent parts run side by side in

@@ -11,9 +11,13 @@ GRADE_OVERLAY := flow/grade/overlay.txt
 
 # The grade's sign-off runs write to build/signoff/tcf_slice_1200 and tcf_1200, which the grade's
 # folder sees under the names that release 1.4's checks read.
-# the grade's figures of the own checks: the bench at 833 ps and each memory at 3.40 mW at 1.25
-# times the peak workload
-GRADE_VARS := BUILD=build RELEASE=1.4 TB_PERIOD=+period_ns=0.833 IR_MEMORY_MW=3.40
+# the grade's figures of the own checks: the bench at 833 ps, and the peak run's full-rate window
+# as the full load, with each memory at 3.40 mW at 1.25 times the peak workload. The final stage
+# reads the class counter correction's routed top, and the checks take release 1.5.1's RTL and
+# bench (flow/repair.mk).
+GRADE_VARS := BUILD=build RELEASE=1.4 TB_PERIOD=+period_ns=0.833 IR_MEMORY_MW=3.40 POWER_LOAD=peak \
+    REVISION2_FINAL_TARGET=repair-route REVISION2_FINAL_STAMP=build/repair/route/stamp \
+    REVISION2_SOURCE=build/repair/src REVISION2_FILES='$$(REPAIR_FILES)' REVISION2_SOURCE_TARGET=repair-source
 
 .PHONY: grade-root
 grade-root:
@@ -26,7 +30,7 @@ grade-root:
 # both levels to GDS, the slice's hand-off views and the top's synthesis, in one call
 .PHONY: grade-layout grade-handoff-copy
 grade-layout: grade-root
-	cd $(GRADE_ROOT) && $(MAKE) --no-print-directory tcf_slice-gds tcf_slice-handoff revision2-gds change-synth $(GRADE_VARS)
+	cd $(GRADE_ROOT) && $(MAKE) --no-print-directory tcf_slice-gds tcf_slice-handoff revision2-gds repair-synth $(GRADE_VARS)
 
 # the grade's hand-off folder, built in the grade's folder, is the checkout's hand-off
 grade-handoff-copy: grade-root

@@ -38,7 +38,11 @@ $(eval $(call revision2_stage,route_eco,revision2-route_base,$(REVISION2_DIR)/ro
 $(eval $(call revision2_stage,route,revision2-route_eco,$(REVISION2_DIR)/route_eco/stamp,flow/revision2/timing_eco.tcl))
 revision2-route_eco: ECO_PASS = both
 revision2-route: ECO_PASS = fast
-$(eval $(call revision2_stage,final,revision2-route,$(REVISION2_DIR)/route/stamp,flow/top/final.tcl))
+# the stage that the final one reads: the route stage, or in the 1.2 GHz grade the class counter
+# correction's route on it (flow/repair.mk)
+REVISION2_FINAL_TARGET ?= revision2-route
+REVISION2_FINAL_STAMP ?= $(REVISION2_DIR)/route/stamp
+$(eval $(call revision2_stage,final,$(REVISION2_FINAL_TARGET),$(REVISION2_FINAL_STAMP),flow/top/final.tcl))
 
 .PHONY: revision2-place revision2-image revision2-final-image revision2-gds
 revision2-place: revision2-detail_place
@@ -65,9 +69,11 @@ revision2-signoff: revision2-gds change-synth
 
 # the own checks and the hand-off on the second revision's layout, with the metal-only change's
 # RTL and bench, which give release 1.4's function
+REVISION2_SOURCE ?= $(CHANGE_SOURCE)
+REVISION2_FILES ?= $(CHANGE_FILES)
 REVISION2_VARS = CHECK_TOP_FINAL=$(REVISION2_DIR)/final CHECKS_DIR=$(REVISION2_DIR)/checks VERIFY_DIR=$(REVISION2_DIR)/verify \
-    VERIFY_TOP_DEF=$(REVISION2_DIR)/final/tcf.def TB_DIR=$(REVISION2_DIR)/tb TB_RTL="$(CHANGE_FILES)" \
-    TB_FILES="$(CHANGE_SOURCE)/tb/tcf_model.sv $(CHANGE_SOURCE)/tb/tcf_tb.sv" \
+    VERIFY_TOP_DEF=$(REVISION2_DIR)/final/tcf.def TB_DIR=$(REVISION2_DIR)/tb TB_RTL="$(REVISION2_FILES)" \
+    TB_FILES="$(REVISION2_SOURCE)/tb/tcf_model.sv $(REVISION2_SOURCE)/tb/tcf_tb.sv" \
     IR_REPORTS="$(BUILD)/signoff/tcf_slice/report.json $(BUILD)/signoff/tcf_revision2/report.json" \
     FLAT_TOP_FINAL=$(REVISION2_DIR)/final FLAT_DIR=$(REVISION2_DIR)/flat_timing \
     TOP_FINAL=$(REVISION2_DIR)/final TOP_VIEW_DIR=$(REVISION2_DIR)/views TOP_GDS_TARGET=revision2-gds \
@@ -75,7 +81,7 @@ REVISION2_VARS = CHECK_TOP_FINAL=$(REVISION2_DIR)/final CHECKS_DIR=$(REVISION2_D
     CONSTRAINT_DIR_tcf=$(REVISION2_DIR)/constraints
 
 .PHONY: $(addprefix revision2-,$(ECO_CHECKS))
-$(addprefix revision2-,$(ECO_CHECKS)): change-source
+$(addprefix revision2-,$(ECO_CHECKS)): change-source $(REVISION2_SOURCE_TARGET)
 	$(MAKE) $(patsubst revision2-%,%,$@) $(REVISION2_VARS)
 
 # the change's own bench runs on the second revision's final netlist
@@ -166,11 +172,14 @@ revision2-spare-dry-map: revision2-final eco-final
 	    --patched $(ECO_DIR)/final/tcf.def --released $(TOP_DIR)/final/tcf.def \
 	    --out $(REVISION2_DIR)/spares/dry_map.txt
 
-# the top's own standard-cell power at the workload and in the idle window, spares apart
+# the top's own standard-cell power at the workload and in the idle window, spares apart, and at
+# the peak where that is the full load
 .PHONY: revision2-top-power
 revision2-top-power: revision2-idle-power
+	$(MAKE) $(REVISION2_DIR)/checks/power/workload.summary $(REVISION2_VARS)
 	python3 scripts/top_power.py --workload $(REVISION2_DIR)/checks/power/workload_instances.tsv \
-	    --idle $(REVISION2_DIR)/checks/power/idle_instances.tsv
+	    --idle $(REVISION2_DIR)/checks/power/idle_instances.tsv \
+	    $(if $(filter peak,$(POWER_LOAD)),--peak $(REVISION2_DIR)/checks/power/peak_instances.tsv)
 
 # register groups and the top's scan chains on the routed top; the map is drawn even when the
 # arrival rules fail at FF, since the groups are written before they are judged

@@ -263,6 +263,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the comparison")
     parser.add_argument("--kept-port", action="append", default=[], help="output ports that the layout rewires")
+    parser.add_argument("--kept-pin", action="append", default=[],
+                        help="INSTANCE/PIN of blocks whose input the layout rewires (such as scan inputs)")
     parser.add_argument("--reuse", choices=["logic", "starts"], default="logic",
                         help="stop the cones at any released net of the same values, or only at the cones' starts")
     parser.add_argument("--out", required=True)
@@ -291,6 +293,9 @@ def main():
     changed = []
     for point, net in sorted(new_points.items()):
         if point[0] == "port" and any(re.fullmatch(pattern.replace("*", ".*"), point[1]) for pattern in args.kept_port):
+            continue
+        if point[0] == "pin" and any(re.fullmatch(pattern.replace("*", ".*"), f"{point[1]}/{point[2]}")
+                                     for pattern in args.kept_pin):
             continue
         if point not in released_points:
             changed.append(point)

@@ -1,5 +1,6 @@
-# 1.2 GHz speed grade (release 1.5): the metal-only change's RTL synthesized at 833 ps and laid out by
-# the second revision's stages in the grade's build tree
+# 1.2 GHz speed grade (release 1.5.1): release 1.5's top, laid out from the metal-only change's RTL
+# at 833 ps by the second revision's stages in the grade's build tree, with the class counter
+# correction patched into the routed top; the corrected RTL and its synthesis
 include = ["signoff/tcf_1200.limits.toml", "signoff/tcf_1200_common.toml"]
 design = "designs/tcf_1200.json"
 
@@ -7,7 +8,7 @@ design = "designs/tcf_1200.json"
 build = "build"
 
 [files]
-synth = "$build/grade/build/change/miss_read_clear/synth/tcf.v"
+synth = "$build/grade/build/repair/synth/tcf.v"
 def = "$build/grade/build/tcf_revision2/final/tcf.def"
 gds = "$build/grade/build/tcf_revision2/final/tcf.gds"
 
