@@ -28,23 +28,23 @@
   "bench": {
     "top": "tcf_tb",
     "files": [
-      "rtl/tcf_sync.sv",
-      "rtl/tcf_reset.sv",
-      "rtl/tcf_input.sv",
-      "rtl/tcf_sequencer.sv",
-      "rtl/tcf_output.sv",
-      "rtl/tcf_counters.sv",
-      "rtl/tcf_apb.sv",
-      "rtl/tcf_mbist.sv",
-      "rtl/tcf.sv",
-      "tb/tcf_model.sv",
-      "tb/tcf_tb.sv"
+      "build/grade/build/repair/src/rtl/tcf_sync.sv",
+      "build/grade/build/repair/src/rtl/tcf_reset.sv",
+      "build/grade/build/repair/src/rtl/tcf_input.sv",
+      "build/grade/build/repair/src/rtl/tcf_sequencer.sv",
+      "build/grade/build/repair/src/rtl/tcf_output.sv",
+      "build/grade/build/repair/src/rtl/tcf_counters.sv",
+      "build/grade/build/repair/src/rtl/tcf_apb.sv",
+      "build/grade/build/repair/src/rtl/tcf_mbist.sv",
+      "build/grade/build/repair/src/rtl/tcf.sv",
+      "build/grade/build/repair/src/tb/tcf_model.sv",
+      "build/grade/build/repair/src/tb/tcf_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,peak",
       "+test=resend,resend_held",
       "+test=backpressure",
       "+test=backpressure +seed=2",

@@ -89,7 +89,8 @@ ECO_VARS = CHECK_TOP_FINAL=$(ECO_DIR)/final CHECKS_DIR=$(ECO_DIR)/checks VERIFY_
     CONSTRAINT_DIR_tcf=$(ECO_DIR)/constraints
 
 ECO_CHECKS := scan-test bench-4state vt-share bist-netlist idle-power ir-total ir-report flat-timing \
-    scan-test-selftest vt-share-selftest bist-netlist-selftest idle-power-selftest ir-total-selftest ir-report-selftest
+    scan-test-selftest vt-share-selftest bist-netlist-selftest idle-power-selftest ir-total-selftest ir-report-selftest \
+    peak-load peak-load-selftest
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-signoff
 $(addprefix eco-,$(ECO_CHECKS)): eco-source

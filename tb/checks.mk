@@ -49,6 +49,10 @@ POWER_DIR := $(CHECKS_DIR)/power
 POWER_SCOPE := tcf_tb/dut
 IDLE_POWER_LIMIT ?= 15
 
+# The full load of the idle and drop checks: the workload run from time 0, or with POWER_LOAD=peak
+# the peak run over its full-rate window, between the figures peak_start_ns and peak_end_ns.
+POWER_LOAD ?= workload
+
 $(POWER_DIR)/workload.saif: $(CHECKS_DIR)/netlist.f
 	@mkdir -p $(@D)
 	@taskset -c $(CHECK_CPUS) $(call sim_netlist_activity,tcf_tb,$<,+test=workload $(TB_PERIOD),$@.part,$(subst /,.,$(POWER_SCOPE)),0) \
@@ -78,6 +82,41 @@ $(POWER_DIR)/idle.saif: $(POWER_DIR)/idle.window
 	    && ! grep -q 'BENCH FAIL' $(POWER_DIR)/idle_window.log || (tail -n 20 $(POWER_DIR)/idle_window.log; exit 1)
 	mv $@.part $@
 
+# the peak run in full, whose figures give its window, and then its window alone, as for idle
+$(POWER_DIR)/peak.window: $(CHECKS_DIR)/netlist.f
+	@mkdir -p $(@D)
+	@taskset -c $(CHECK_CPUS) $(call sim_netlist,tcf_tb,$<,+test=peak $(TB_PERIOD)) > $(POWER_DIR)/peak.log 2>&1; \
+	status=$$?; \
+	[ $$status -eq 0 ] && $(call bench_verdict,$(POWER_DIR)/peak.log) || (tail -n 20 $(POWER_DIR)/peak.log; exit 1)
+	start=$$(sed -n 's/^FIGURE peak_start_ns \([0-9]*\)$$/\1/p' $(POWER_DIR)/peak.log); \
+	end=$$(sed -n 's/^FIGURE peak_end_ns \([0-9]*\)$$/\1/p' $(POWER_DIR)/peak.log); \
+	[ -n "$$start" ] && [ -n "$$end" ] && [ $$end -gt $$((start + 2)) ] && echo "$$start $$end" > $@
+
+$(POWER_DIR)/peak.saif: $(POWER_DIR)/peak.window
+	read start end < $<; \
+	taskset -c $(CHECK_CPUS) $(call sim_netlist_activity,tcf_tb,$(CHECKS_DIR)/netlist.f,+test=peak $(TB_PERIOD),$@.part,$(subst /,.,$(POWER_SCOPE)),$$(((start + 1) * 1000)),$$(((end - 1) * 1000))) \
+	    > $(POWER_DIR)/peak_window.log 2>&1; \
+	grep -q "^FIGURE peak_start_ns $$start$$" $(POWER_DIR)/peak_window.log \
+	    && ! grep -q 'BENCH FAIL' $(POWER_DIR)/peak_window.log || (tail -n 20 $(POWER_DIR)/peak_window.log; exit 1)
+	mv $@.part $@
+
+$(POWER_DIR)/peak_pins.saif: $(POWER_DIR)/peak.saif scripts/pin_activity.py
+	read start end < $(POWER_DIR)/peak.window; \
+	python3 scripts/pin_activity.py --scope $(POWER_SCOPE) --top tcf --clock clk --period-ns $(CHECK_PERIOD_NS) \
+	    --duration-ns $$((end - start - 2)) --out $@ $< $(CHECK_NETLISTS)
+
+# the peak run's window must be at the full rate: one beat in and one out in every cycle, and both
+# echoes valid in every lane
+.PHONY: peak-load peak-load-selftest
+peak-load: $(POWER_DIR)/peak.window
+	python3 scripts/peak_load.py $(POWER_DIR)/peak.log
+
+peak-load-selftest: $(POWER_DIR)/peak.window
+	sed 's/^FIGURE peak_beats_in \([0-9]*\)$$/FIGURE peak_beats_in 1/' $(POWER_DIR)/peak.log > $(POWER_DIR)/peak_selftest.log
+	! python3 scripts/peak_load.py $(POWER_DIR)/peak_selftest.log 2> $(POWER_DIR)/peak_selftest.err
+	cat $(POWER_DIR)/peak_selftest.err
+	grep -q 'beats in' $(POWER_DIR)/peak_selftest.err
+
 $(POWER_DIR)/workload_pins.saif: $(POWER_DIR)/workload.saif scripts/pin_activity.py
 	python3 scripts/pin_activity.py --scope $(POWER_SCOPE) --top tcf --clock clk --period-ns $(CHECK_PERIOD_NS) \
 	    --out $@ $< $(CHECK_NETLISTS)
@@ -97,11 +136,11 @@ $(POWER_DIR)/%.summary: $(POWER_DIR)/%_pins.saif scripts/cell_power.tcl
 	grep -e 'pins annotated' -e 'without parasitics' -e '^standard cells' $(POWER_DIR)/$*_power.log
 	mv $@.part $@
 
-idle-power: $(POWER_DIR)/workload.summary $(POWER_DIR)/idle.summary
+idle-power: $(POWER_DIR)/$(POWER_LOAD).summary $(POWER_DIR)/idle.summary
 	python3 scripts/power_ratio.py --limit $(IDLE_POWER_LIMIT) $^
 
 # the full load's own activity in place of the idle window must fail
-idle-power-selftest: $(POWER_DIR)/workload.summary
+idle-power-selftest: $(POWER_DIR)/$(POWER_LOAD).summary
 	! python3 scripts/power_ratio.py --limit $(IDLE_POWER_LIMIT) $< $< 2> $(POWER_DIR)/selftest.err
 	cat $(POWER_DIR)/selftest.err
 	grep -q 'over the limit of $(IDLE_POWER_LIMIT)%' $(POWER_DIR)/selftest.err
@@ -127,15 +166,17 @@ ir-total-selftest:
 	cat $(CHECKS_DIR)/ir/missing.err
 	grep -q 'no ir_drop_pct figure' $(CHECKS_DIR)/ir/missing.err
 
-# static drop of both levels at the stated load: the workload's standard-cell power times
+# static drop of both levels at the stated load: the full load's standard-cell power times
 # IR_SCALE, every memory at IR_MEMORY_MW, solved by OpenROAD as sign-off's drop is
 IR_REPORT_DIR := $(CHECKS_DIR)/ir_report
 IR_MEMORY_MW ?= 3
-IR_WORKLOAD := workload run of the testbench on the final netlists
+IR_WORKLOAD_workload := workload run of the testbench on the final netlists
+IR_WORKLOAD_peak := peak run of the testbench on the final netlists, over its full-rate window
+IR_WORKLOAD := $(IR_WORKLOAD_$(POWER_LOAD))
 IR_NETS := VDD VSS
 IR_TOP_RUNS := $(foreach net,$(IR_NETS),$(IR_REPORT_DIR)/tcf_$(net).log)
 IR_SLICE_RUNS := $(foreach net,$(IR_NETS),$(IR_REPORT_DIR)/tcf_slice_$(net).log)
-ir_run = DATABASE=$(1) NET=$(2) POWERS=$(POWER_DIR)/workload_instances.tsv MEMORY_MW=$(IR_MEMORY_MW) CELL_SCALE=$(IR_SCALE) \
+ir_run = DATABASE=$(1) NET=$(2) POWERS=$(POWER_DIR)/$(POWER_LOAD)_instances.tsv MEMORY_MW=$(IR_MEMORY_MW) CELL_SCALE=$(IR_SCALE) \
     VOLTAGE_FILE=$(IR_REPORT_DIR)/$(3)_$(2).csv BOXES_FILE=$(IR_REPORT_DIR)/$(3)_boxes.txt \
     taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -exit scripts/ir_report.tcl > $(IR_REPORT_DIR)/$(3)_$(2).log 2>&1 \
     || (tail -n 20 $(IR_REPORT_DIR)/$(3)_$(2).log; exit 1)
@@ -145,18 +186,18 @@ $(IR_REPORT_DIR)/sources.txt: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --table > $@
 
 # the slice copy that draws most, standard cells and memories alike
-$(IR_REPORT_DIR)/slice.txt: $(POWER_DIR)/workload.summary
+$(IR_REPORT_DIR)/slice.txt: $(POWER_DIR)/$(POWER_LOAD).summary
 	@mkdir -p $(@D)
 	awk -F'\t' 'index($$1, "/") { slice = substr($$1, 1, index($$1, "/") - 1); watts[slice] += $$2 } \
 	    END { for (slice in watts) if (watts[slice] > best) { best = watts[slice]; name = slice }; print name }' \
-	    $(POWER_DIR)/workload_instances.tsv > $@
+	    $(POWER_DIR)/$(POWER_LOAD)_instances.tsv > $@
 	grep -q '^u_slice[0-7]$$' $@
 
-$(IR_TOP_RUNS): $(IR_REPORT_DIR)/tcf_%.log: $(POWER_DIR)/workload.summary $(IR_REPORT_DIR)/sources.txt scripts/ir_report.tcl
+$(IR_TOP_RUNS): $(IR_REPORT_DIR)/tcf_%.log: $(POWER_DIR)/$(POWER_LOAD).summary $(IR_REPORT_DIR)/sources.txt scripts/ir_report.tcl
 	LEVEL=tcf BLOCK_LEFS=$(VIEW_DIR)/tcf_slice.lef SOURCES=$(IR_REPORT_DIR)/sources.txt \
 	    $(call ir_run,$(CHECK_TOP_FINAL)/tcf.def,$*,tcf)
 
-$(IR_SLICE_RUNS): $(IR_REPORT_DIR)/tcf_slice_%.log: $(POWER_DIR)/workload.summary $(IR_REPORT_DIR)/slice.txt scripts/ir_report.tcl
+$(IR_SLICE_RUNS): $(IR_REPORT_DIR)/tcf_slice_%.log: $(POWER_DIR)/$(POWER_LOAD).summary $(IR_REPORT_DIR)/slice.txt scripts/ir_report.tcl
 	LEVEL=tcf_slice SLICE_PREFIX=$$(cat $(IR_REPORT_DIR)/slice.txt) \
 	    $(call ir_run,$(CHECK_SLICE_FINAL)/tcf_slice.def,$*,tcf_slice)
 
