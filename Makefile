@@ -35,10 +35,12 @@ include flow/repair.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command. Its independent parts run side by side in
-# six lanes, each a make of its own (scripts/ci_lanes.sh): the top's function checks, the
-# slice's, the ECO's bench, the change's bench, the flow checks followed by the early
+# six lanes, each a make of its own (scripts/ci_lanes.sh): the delivered release's function checks
+# at the top (release 1.5.1's corrected RTL and bench at 833 ps, with mutants and coverage) and
+# at the slice, the ECO's bench, the change's bench, the flow checks followed by the early
 # constraint checks, which read the slice's placement and the two top revisions' placements, and
-# the 1.2 GHz grade's flow and early checks.
+# the 1.2 GHz grade's flow and early checks. The grade's patched sources are made first, since
+# three lanes read them.
 # The sign-off runs take 6, 4, 4, 4 and 2 cores, for about 15 in all while the benches run.
 SIGNOFF_JOBS ?= 8
 CI_TOP_JOBS ?= 6
@@ -48,15 +50,17 @@ CI_GRADE_CPUS ?= 11-14
 CI_LANES := ci-function-top ci-function-slice ci-function-eco ci-function-change ci-early ci-grade
 .PHONY: ci ci-function ci-flow ci-early $(CI_LANES)
 ci:
+	$(MAKE) grade-repair-source
 	BUILD=$(BUILD) MAKE="$(MAKE)" scripts/ci_lanes.sh $(CI_LANES)
 
 ci-function: ci-function-top ci-function-slice ci-function-eco ci-function-change
 
-ci-function-top:
-	signoff run signoff/tcf.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_tcf
+ci-function-top: grade-repair-source
+	signoff run signoff/tcf_1200.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_tcf_1200
 
-ci-function-slice:
-	signoff run signoff/tcf_slice.toml --only lock,design -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_tcf_slice
+ci-function-slice: grade-repair-source
+	signoff run signoff/tcf_slice_1200.toml --only lock,design -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_tcf_slice_1200
+	$(MAKE) open-failures-selftest
 
 ci-function-eco:
 	$(MAKE) eco-source
@@ -92,6 +96,12 @@ ci-grade:
 	signoff run signoff/tcf_1200.toml --early $(GRADE_BUILD)/build/tcf_revision2/detail_place/tcf.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/early_tcf_1200
 
 test: ci
+
+# the rule by which a failed own check that signoff/pending lists stays open, on logs that fail
+# in other ways
+.PHONY: open-failures-selftest
+open-failures-selftest:
+	python3 scripts/open_failures_selftest.py
 
 # the whole sign-off from a clean checkout: both levels to GDS, the sign-off of the slice and
 # then of the top, and every own check; one summary line a step, and the first failure stops it

@@ -51,17 +51,24 @@ step() {
     local minutes=$(( ($(date +%s) - begin) / 60 ))
     if [ $status -ne 0 ] || [ -z "$figure" ]; then
         # an own check that signoff/pending lists by its step name (a key without a colon) stays
-        # open: its failure is recorded and the run goes on
+        # open when it failed exactly as its row says, at no worse a figure: its failure is
+        # recorded and the run goes on
+        local listed
         if grep -q -E "^$name( |\$)" signoff/pending 2>/dev/null; then
-            summary+=("$name: OPEN, listed in signoff/pending (exit $status, ${minutes} min) ${figure:-$(tail -n 1 "$log")} [$log]")
-            opened=$((opened + 1))
-            return
+            if listed=$(python3 scripts/open_failures.py --step "$name" --log "$log" 2>&1); then
+                summary+=("$name: OPEN, listed in signoff/pending (exit $status, ${minutes} min) ${figure:-$(tail -n 1 "$log")} [$log]")
+                opened=$((opened + 1))
+                return
+            fi
+            figure="${figure:-$(tail -n 1 "$log")}; $listed"
         fi
         summary+=("$name: FAIL (exit $status, ${minutes} min) ${figure:-$(tail -n 1 "$log")} [$log]")
         finish FAIL
         exit 1
     fi
-    summary+=("$name: pass (${minutes} min) $figure")
+    local note=
+    grep -q -E "^$name( |\$)" signoff/pending 2>/dev/null && note=" (listed in signoff/pending, which may be another release's)"
+    summary+=("$name: pass (${minutes} min)$note $figure")
 }
 opened=0
 
@@ -92,6 +99,8 @@ signoff_level() {
 release=${RELEASE:-1.5}
 [ -n "$ECO" ] || release=1.0
 echo "release $release" > "$LOG_DIR/release.txt"
+
+step open-failures-selftest '^open failures self-test: pass' $MAKE open-failures-selftest
 
 checks=
 if [ "$release" = 1.5 ]; then
@@ -145,6 +154,8 @@ if [ "$release" = 1.2 ]; then
     step top-power '^workload' $MAKE revision-top-power
 fi
 if [ "$release" = 1.5 ]; then
+    step peak-load '^peak load: pass' $MAKE grade-revision2-peak-load
+    step peak-load-selftest '^peak load: ' $MAKE grade-revision2-peak-load-selftest
     step equiv '^speed grade equivalence: pass' $MAKE grade-speed-equiv
     step equiv-selftest '^speed grade equivalence self-test: pass' $MAKE grade-speed-equiv-selftest
 fi
@@ -154,6 +165,10 @@ if [ "$release" = 1.4 ]; then
 fi
 if [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
     step read-clear-netlist '^read-clear netlist: pass' $MAKE ${checks}read-clear-netlist
+    # reports of an earlier run must not stand in for a crash
+    arrival=$BUILD/tcf_revision2/arrival
+    [ "$release" = 1.5 ] && arrival=$BUILD/grade/build/tcf_revision2/arrival
+    rm -f "$arrival"/group_arrival_slow.txt "$arrival"/group_arrival_fast.txt
     step group-arrival '^group arrival: pass' $MAKE ${checks}group-arrival
     step group-arrival-selftest '^group arrival self-test: pass' $MAKE ${checks}group-arrival-selftest
     step row-hold '^  3 ' $MAKE ${checks}row-hold
