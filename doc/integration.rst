@@ -2,9 +2,10 @@ Integration notes
 =================
 
 The filter is delivered as one hard macro ``tcf`` that contains eight copies of
-the hardened slice ``tcf_slice``. This page describes release 1.3, a change of
-release 1.2's top in metal alone, in which a read of ``RESEND_MISS`` clears it
-(`Changes since release 1.2`_). Release 1.2 laid out the top again with the
+the hardened slice ``tcf_slice``. This page describes release 1.5.1, the
+1.2 GHz grade with the class counters corrected (`Changes since release
+1.5`_). Release 1.3 changed release 1.2's top in metal alone, so that a read
+of ``RESEND_MISS`` clears it (`Changes since release 1.2`_). Release 1.2 laid out the top again with the
 function of release 1.1 (the count snapshot) and the slice of release 1.0, and
 holds spare cells for metal-only changes (`Changes since release 1.1`_,
 `Spare cells`_). It sits between the depth engine, which abuts
@@ -280,6 +281,24 @@ flip-flop that an ECO takes keeps its place in the chain, so the chains keep
 their lengths. The whole 1.1 change, with the repair buffers that its layout
 needed, maps onto the north cluster alone, 93 of its cells by small rebuilds
 (the top revision's run record); it leaves 57 spares of that cluster.
+
+Changes since release 1.5
+-------------------------
+
+Release 1.5.1 corrects the class counters (interface specification, Changes
+since release 1.5): a resend's correction goes to the counts that hold its
+original's classes, also after a ``sof`` that repeats its frame's number, and
+a resend that hits the entry of a resend that missed is left out, as that one
+was. ``ID`` reads 0x5443_4604. The correction is an ECO on release 1.5's routed
+top, so the slice, its views and GDS, the pins, the clock tree, the scan
+chains through the slices and every cell outside the class counters' cones
+are release 1.5's. The top's GDS, LEF, Liberty, netlist, SPEF and SDC are new
+files; one of the top's own scan chains is 19 flip-flops longer, so a pattern
+set must be regenerated from release 1.5.1's netlist.
+
+Sign-off's power and drop and the hand-off's drop report now take the
+requirement's peak: every slice at one pixel per cycle with both echoes valid
+and random ranges, over the full-rate window of the bench's peak run.
 
 Changes since release 1.4 (the 1.2 GHz grade, release 1.5)
 -----------------------------------------------------------

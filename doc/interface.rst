@@ -139,9 +139,9 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
    * - 0x000
      - ``ID``
      - RO
-     - 0x5443_4603
+     - 0x5443_4604
      - identification (0x5443_4601 in release 1.0, 0x5443_4602 in releases
-       1.1 and 1.2)
+       1.1 and 1.2, 0x5443_4603 in releases 1.3 to 1.5)
    * - 0x004
      - ``CTRL``
      - RW
@@ -221,8 +221,8 @@ Class counts
 ------------
 
 The class counters latch a frame's counts when its last beat leaves T2, and a
-resend that arrives later within eight accepted beats of its original corrects
-them (plan, Class counters). Each latch and each such correction steps the
+resend that hits the window entry of one of that frame's counted beats
+corrects them (plan, Class counters). Each latch and each such correction steps the
 update number in ``FRAME_STATUS[19:16]``, also when the resend's classes equal
 its original's and no count changes. The number is 0 after a core reset, goes
 from 15 to 1 and never returns to 0 until the next core reset, so 0 always
@@ -285,10 +285,19 @@ Requests that meet
    * - a resend and its original, within eight accepted beats
      - the resend is compared with the original's pre-update word and mask;
        both give output beats, in order; the memory ends with the resend's word;
-       the class counters hold the resend's classes in place of the original's
+       the class counters hold the resend's classes in place of the original's,
+       in the counts that hold the original's: the running counts, or the
+       latched counts once the original's frame has latched, also after a
+       ``sof`` with the same frame number; where the original was not counted,
+       the class counters leave the resend out
    * - a resend whose original is more than eight accepted beats back
      - compared with the stored word and a mask computed afresh;
        ``RESEND_MISS`` counts it; the class counters leave it out
+   * - a resend within eight accepted beats of a resend of the same pixel that
+       missed
+     - it hits that resend's window entry: compared with that entry's word and
+       mask, and not counted by ``RESEND_MISS``; the class counters leave it
+       out, as they left out the first
    * - a write-back and a read in one bank at one edge
      - the write-back waits in the pending register; the read sees the word
        as it was before that write-back, which belongs to another pixel
@@ -443,6 +452,17 @@ output is registered at the slice edge.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - the slice's scan chains
+
+Changes since release 1.5
+-------------------------
+
+Release 1.5.1 corrects the class counters: a resend's correction goes to the
+counts that hold its original's classes, and to none where they were never
+counted (`Requests that meet`_). Before, the frame number alone chose the
+counts, so a resend after a ``sof`` that repeated its frame's number corrected
+the new frame's running counts, and a second resend of a missed pixel took
+back the first one's classes, which were never counted. ``ID`` reads
+0x5443_4604. Ports, streams and the other registers are unchanged.
 
 Changes since release 1.2
 -------------------------

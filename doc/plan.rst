@@ -397,15 +397,19 @@ stable). A beat is counted when it leaves T2.
 - An original beat of the running frame is counted there. The last beat of
   the frame (column 127, row 7) latches the running counts with the frame
   number; the running counts then stop until the next ``sof``.
-- A resend that hit the window takes back its original's counts and adds its
-  own, in the running counts if its frame is the running frame, or in the
-  latched counts if its frame is the latched one.
+- A resend that hit the window takes back the counts of the entry that it hit
+  and adds its own, in the counts that hold that entry: the running counts
+  while the entry's frame runs, or the latched counts from that frame's latch
+  to the next latch. A resend whose entry was never counted, or whose counts a
+  ``sof`` or a later latch has since dropped, is not counted.
 - A beat of any other frame, and a resend that missed the window, is not
   counted.
 
 The counters therefore keep the class counts of the last eight output beats,
-aligned with the sequencer's window. A frame's counts can be read as soon as its
-last beat has left T2, and a later resend of that frame corrects them.
+aligned with the sequencer's window, and for each the counts that hold it (none,
+running or latched), which a ``sof`` and a latch age. A frame's counts can be
+read as soon as its last beat has left T2, and a later resend of one of its
+beats corrects them, also after a ``sof`` that repeats the frame's number.
 
 Each latch and each correction of the latched counts steps a 4-bit update
 number, which counts 1 to 15 and then 1 again, and is 0 only from a core reset
@@ -1377,6 +1381,30 @@ sign-off read hold 3 ps under release 1.4's 8.5 ps. The RTL is release 1.3's:
 a restructure of T3 that took ``flt_ready`` off its pop and keep terms was
 laid out once and lost 40 ps through the tree that the layout built on the
 port, and was not taken (the grade's run record).
+
+Class counter correction (release 1.5.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5.1 is release 1.5 with the class counters corrected (Class
+counters), ``ID`` 0x5443_4604. The correction is one RTL patch of the top's
+``tcf_counters`` and ``tcf_apb`` (``eco/speed_grade_repair/rtl.patch``); the
+slice does not change. The grade's top is laid out from release 1.5's RTL as
+before, and the corrected RTL, synthesized apart, is patched into the routed
+database (``flow/repair.mk``): the cones of the 93 count and update registers
+and the three ``ID`` read bits whose logic differs, found by simulating both
+netlists from the same register values and stopped at nets of the routed top
+that carry the same values, so that the adders stay as routed. The patch adds
+the 19 flip-flops of the entries' count states and the last hit index, and
+about 280 gates, and removes about 200. The new flip-flops take the nearest
+clock leaf with room and join a scan chain ahead of the nearest flip-flop of
+``clk``; the new cells are placed between their pins and legalized with every
+other cell locked, and the changed nets are routed again. Setup and hold are
+then repaired on the changed endpoints alone, with the rest of the top held
+to its routed timing: a repair over the whole top on placement estimates
+buffered the ``flt_ready`` paths into T3 and took them from +24 to +7 ps.
+The grade's final stage reads the patched database, so every check and the
+hand-off see it. Two layouts of the corrected netlist from its floorplan
+ended at -26.7 and -25.2 ps (the grade's run record).
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~

@@ -794,3 +794,68 @@ ps and with the memories at 3.40 mW.
        slice's budgets from the routed top and its latency plan groups
        (records)
      -
+
+Class counter correction (release 1.5.1)
+----------------------------------------
+
+Release 1.5.1's bench is release 1.5's with one more patch
+(``eco/speed_grade_repair/bench.patch``). The reference model's class counters
+take a hit resend's correction to the counts that hold the hit entry, by the
+entry's epoch, and to none where that entry was never counted or its counts
+were dropped (plan, Class counters); ``ID`` reads 0x5443_4604. The random
+stimulus still keeps to resends whose entry is held by the counts of their
+frame number, so every earlier run sends the beats it sent before. The new
+count tests compare the latched counts, read over APB, with the classes of the
+valid echoes of the frame's own output beats as the bench sees them on
+``flt_data``, a hit resend's in place of its original's, and check the update
+number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+     - seen to fail
+   * - ``count_repeat``
+     - frame 5 in full, then frame 5 again from its ``sof``, with a resend of
+       the first frame's last beat two (and four) accepted beats after its
+       original: the first frame's latched counts take the correction and
+       the update number steps to 2, and the second frame latches its own
+       echoes with update 3; with random echoes, with every echo of the
+       original valid and none of the ``sof`` beat's, with two more originals
+       before the resend, and with a pause that lets ``FRAME_STATUS`` read
+       0x0001_0015 first
+     - release 1.5's RTL: update 1 after the resend and the correction in
+       the second frame's counts (57 failures in the four variants)
+   * - ``count_missed``
+     - a resend 21 beats after its original (a miss), and a second resend of
+       the same pixel four beats after the first: one miss in
+       ``RESEND_MISS``, the second a hit on the first one's entry, and the
+       frame's counts those of its originals alone
+     - release 1.5's RTL: the second resend's classes less the first's in
+       the latched counts
+   * - ``peak``
+     - frames 0 to 7 back to back with every lane's both echoes valid and
+       random ranges; over frames 4 to 7 (4,084 cycles at 833 ps) a beat is
+       accepted and one given in every cycle; the window's ends are printed
+       as ``peak_start_ns`` and ``peak_end_ns``
+     - 
+   * - ``make grade-revision2-peak-load``
+     - the peak run on the final netlists prints a window of at least 2,000
+       cycles with as many beats in and out as cycles and both echoes valid
+       in every lane
+     - ``peak-load-selftest``: the same log with one beat in; the workload
+       run's log, which has no such window
+   * - ``make open-failures-selftest``
+     - a failed own check listed in signoff/pending stays open only when it
+       fails exactly as its row says, at no worse a figure
+     - a farther offset, another group, a second failure, a failure at FF,
+       a missing report, an empty log, a row without figures
+
+Sign-off's power and drop, the hand-off's drop report, the IR checks and the
+idle check's full load take the peak run's window (``[power]`` of both
+sign-off configurations, ``POWER_LOAD=peak`` in the grade's folder); the grade
+target for standard-cell power at the workload is still measured on the
+workload run. CI runs the delivered release's top configuration
+(``signoff/tcf_1200.toml``) with lock, design, bench, mutants and coverage, and
+the slice's with lock and design.
