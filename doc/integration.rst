@@ -69,7 +69,7 @@ high; the first beat after idle comes out 11 cycles after it is accepted.
 ``flt_ready`` may be held low for any time without loss. Within a frame the
 depth engine must send every pixel once, column by column with ``row``
 counting fastest, and may resend a beat up to eight accepted beats after its
-original. A frame's class counts can be read over APB as soon as its last beat
+original, but not once a ``sof`` has cut the original's frame short. A frame's class counts can be read over APB as soon as its last beat
 has left the filter.
 
 Software sequences

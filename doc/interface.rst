@@ -110,17 +110,19 @@ first beat moves.
 ``pix_ready`` is low while the core is in reset, while ``CTRL.hold`` is set and
 while BIST runs. Otherwise it is high whenever the input skid buffer has room,
 so a steady stream is accepted at one beat per cycle while ``flt_ready`` stays
-high. ``flt_ready`` may be low for any number of cycles; the filter then stops
+high (one beat every second cycle at ``LANES`` below 8). ``flt_ready`` may be low for any number of cycles; the filter then stops
 accepting within a few beats and loses nothing.
 
 Every accepted beat gives one output beat, in order, 11 cycles later when the
 filter is empty and ``flt_ready`` is high (12 at ``LANES`` below 8). The input
-skid buffer registers ``pix_ready`` for its second entry, so a stream that
-starts into an empty filter loses one cycle at its start; the beats after it
-take 10 cycles, and a frame sent back to back after another takes 1,034 cycles
-from first input to last output. A beat that
-waits in T0 behind a memory collision (plan, Admission and the memory schedule)
-comes out one or two cycles later.
+skid buffer registers ``pix_ready`` for its second entry, so at ``LANES`` = 8 a
+stream that starts into an empty filter is accepted at edges 0, 1, 3, 4 and on:
+its first two beats take 11 cycles and the later ones 10, and a frame sent back
+to back after another takes 1,034 cycles from first input to last output. A
+beat that waits in T0 behind a bank collision (plan, Admission and the memory
+schedule) comes out one or two cycles later. One that reads an address that a
+write still holds waits until that write has reached the memory, at most 6
+cycles at ``LANES`` = 8 and 5 below while ``flt_ready`` stays high.
 
 Registers
 ---------
@@ -153,7 +155,8 @@ The registers are in the ``clk`` domain and reached over APB. Accesses are
      - RO
      - 0x1
      - [0] ``idle``: T0 to T3 and the pending write empty; [1] ``bist_busy``;
-       [2] ``bist_done``; [3] ``bist_pass``
+       [2] ``bist_done``, [3] ``bist_pass``: set at the end of a BIST run,
+       cleared when the next one starts
    * - 0x00C
      - ``WINDOW``
      - RW
@@ -208,14 +211,17 @@ cleared like any other. A read that ends with ``apb_pslverr`` (a misaligned
 address, or a core reset in flight) clears nothing. Every miss is counted
 exactly once, either in the value of a served read or in the count after it.
 The serving edge is not visible at the ports, so the order of a read and a
-miss is fixed only outside a window. With the filter running (``flt_ready``
-high, no ``CTRL.hold`` and no BIST), a resend that misses and is accepted at
-or before the fourth ``clk`` edge after ``apb_penable`` rises is in the read's
-value, one accepted at the seventh edge or later stays in the count, and one
-accepted at the fifth or sixth edge may be in either. A synchroniser that
-resolves one edge late widens the window to the fifth to seventh edge. Under
-backpressure a miss can reach the counter any time after its resend is
-accepted. Software sums the values that it reads.
+miss is fixed only outside a window. The window is counted in ``clk`` edges
+from the ``apb_clk`` edge that ends the read's first access cycle (the first
+edge at which ``apb_psel`` and ``apb_penable`` are both high). Edge 0 is the
+last ``clk`` edge at or before it, and edge 1 the first after it. A resend
+that misses and is accepted at edge 1 or later stays in the count. With the
+filter running at ``LANES`` = 8 (``flt_ready`` high, no ``CTRL.hold`` and no
+BIST), one accepted two or more edges before edge 0 is in the read's value,
+and one accepted at edge 0 or the edge before it may be in either. A
+synchroniser that resolves one edge late lets edge 1 go either way too. At
+``LANES`` below 8, and under backpressure, a miss can reach the counter any
+time after its resend is accepted. Software sums the values that it reads.
 
 Class counts
 ------------
@@ -341,8 +347,8 @@ Requests that meet
    * - a write of 1 to ``CTRL.bist_start`` while BIST runs
      - ignored
    * - BIST requested while beats are offered or in flight
-     - BIST waits until ``CTRL.hold`` is set and the pipeline and the pending
-       write have drained; ``pix_ready`` stays low while it runs
+     - BIST waits until ``CTRL.hold`` is set and ``STATUS.idle`` reads 1;
+       ``pix_ready`` stays low while it runs
    * - ``CTRL.hold`` cleared while BIST runs
      - BIST goes on; ``pix_ready`` rises after it ends
 
@@ -366,7 +372,8 @@ Each reset must be held low for at least 50 ns with both clocks running.
        the ``apb_clk`` side until it has ended there
    * - ``apb_rst_n``
      - the APB interface and both sides of the handshake are reset;
-       ``apb_pready`` stays low until the reset has ended; the core, its
+       ``apb_pready`` is low from the third ``apb_clk`` edge after
+       ``apb_rst_n`` falls until the reset has ended; the core, its
        registers and the streams are not affected
    * - both
      - both effects

@@ -428,9 +428,10 @@ the BIST address, data and write enable onto its macros and compares every read
 word with the expected one; a mismatch sets a sticky fail bit for that macro.
 
 BIST is requested by writing 1 to ``CTRL.bist_start``. It starts once
-``CTRL.hold`` is set (so ``pix_ready`` is low) and the pipeline and the pending
-write have drained. It clears the fail bits and the slot table when it starts,
-since it overwrites every history word. At the end the 32 fail bits are copied to
+``CTRL.hold`` is set (so ``pix_ready`` is low) and ``STATUS.idle`` reads 1. It
+clears the fail bits and the slot table when it starts, since it overwrites
+every history word, and keeps the resend window, the class counters and
+``RESEND_MISS``. At the end the 32 fail bits are copied to
 ``BIST_FAIL`` and ``STATUS.bist_done`` and ``STATUS.bist_pass`` are set. A core
 reset aborts a run.
 

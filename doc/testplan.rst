@@ -580,8 +580,8 @@ snapshot's bench patch. It changes only the expectations that the
 specification moves: every read of ``RESEND_MISS``, those of the existing
 stream and snapshot checks included, moves the model's clear point to the
 read's serving edge, and a write to it is expected to be ignored. A read whose
-miss lies in the order-free window (``MISS_WINDOW``, the fifth and sixth
-``clk`` edge after ``apb_penable`` rises) is not predicted exactly; the sum
+miss lies in the order-free window (``MISS_WINDOW``; interface specification,
+Registers) is not predicted exactly; the sum
 check holds instead: the returned values plus the misses lost at 0xFFFF equal
 the model's misses since the core reset, less what one read cut by an APB
 reset may drop. That bound is the model's count four ``clk`` edges after the

@@ -142,9 +142,9 @@ Open, and listed in the run records:
   the grade's bench patch spans the same 62 ns at every period;
 * the T3 restructure for `flt_ready` was laid out once and not taken; no
   RTL change lands in the grade;
-* the order-free window assumes synchronisers that resolve at the edge that
-  samples them; one that resolves late widens it to the fifth to seventh
-  edge, and the bench models no metastability;
+* the bench models no metastability, so a synchroniser that resolves late,
+  which widens the order-free window of a `RESEND_MISS` read (interface
+  specification, Registers), is not simulated;
 * the four-lane bench build runs none of the read-clear tests, and a
   saturated read during traffic is not tried;
 * the mutation survivors that no port shows with eight compare lanes (three
