@@ -35,28 +35,32 @@ include flow/repair.mk
 include tb/checks.mk
 
 # continuous integration: the README's test command. Its independent parts run side by side in
-# six lanes, each a make of its own (scripts/ci_lanes.sh): the delivered release's function checks
-# at the top (release 1.5.1's corrected RTL and bench at 833 ps, with mutants and coverage) and
+# seven lanes, each a make of its own (scripts/ci_lanes.sh): the delivered release's function
+# checks at the top (release 1.5.1's corrected RTL and bench at 833 ps: lock, design, bench and
+# coverage in one lane, mutants in another, since each builds the bench, which takes minutes) and
 # at the slice, the ECO's bench, the change's bench, the flow checks followed by the early
 # constraint checks, which read the slice's placement and the two top revisions' placements, and
 # the 1.2 GHz grade's flow and early checks. The grade's patched sources are made first, since
-# three lanes read them.
-# The sign-off runs take 6, 4, 4, 4 and 2 cores, for about 15 in all while the benches run.
+# four lanes read them.
 SIGNOFF_JOBS ?= 8
-CI_TOP_JOBS ?= 6
+CI_TOP_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
 CI_GRADE_CPUS ?= 11-14
-CI_LANES := ci-function-top ci-function-slice ci-function-eco ci-function-change ci-early ci-grade
+CI_MUTANT_JOBS ?= 6
+CI_LANES := ci-function-top ci-function-mutants ci-function-slice ci-function-eco ci-function-change ci-early ci-grade
 .PHONY: ci ci-function ci-flow ci-early $(CI_LANES)
 ci:
 	$(MAKE) grade-repair-source
 	BUILD=$(BUILD) MAKE="$(MAKE)" scripts/ci_lanes.sh $(CI_LANES)
 
-ci-function: ci-function-top ci-function-slice ci-function-eco ci-function-change
+ci-function: ci-function-top ci-function-mutants ci-function-slice ci-function-eco ci-function-change
 
 ci-function-top: grade-repair-source
-	signoff run signoff/tcf_1200.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_tcf_1200
+	signoff run signoff/tcf_1200.toml --only lock,design,bench,coverage -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_tcf_1200
+
+ci-function-mutants: grade-repair-source
+	signoff run signoff/tcf_1200.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(BUILD)/signoff/ci_tcf_1200_mutants
 
 ci-function-slice: grade-repair-source
 	signoff run signoff/tcf_slice_1200.toml --only lock,design -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_tcf_slice_1200
