@@ -6,7 +6,7 @@ import argparse
 import sys
 
 
-def totals(path, spare_prefix):
+def totals(path, spare_prefix, memory_suffix):
     own = spare = 0.0
     count = spares = 0
     slices = {}
@@ -17,8 +17,10 @@ def totals(path, spare_prefix):
                 sys.exit(f"{path}:{number}: not a name and a power: {line!r}")
             name, watts = fields[0], float(fields[1])
             if "/" in name:
-                block = name.split("/", 1)[0]
-                slices[block] = slices.get(block, 0.0) + watts
+                # the slices' standard cells; their memories are not standard cells
+                if not name.endswith(memory_suffix):
+                    block = name.split("/", 1)[0]
+                    slices[block] = slices.get(block, 0.0) + watts
                 continue
             own += watts
             count += 1
@@ -38,12 +40,13 @@ def main():
     parser.add_argument("--idle", required=True, help="instance powers of the idle window")
     parser.add_argument("--peak", help="instance powers of the peak run's full-rate window")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--memory-suffix", default="u_macro", help="end of the memories' instance names")
     args = parser.parse_args()
 
     windows = [("workload", args.workload), ("idle", args.idle)]
     if args.peak:
         windows.append(("peak", args.peak))
-    found = [(label, totals(path, args.spare_prefix)) for label, path in windows]
+    found = [(label, totals(path, args.spare_prefix, args.memory_suffix)) for label, path in windows]
     print(f"{'window':10} {'top own mW':>11} {'spares mW':>10} {'without spares mW':>18} {'spare cells':>12}")
     for label, (own, spare, count, spares, slices) in found:
         print(f"{label:10} {1e3 * own:11.4f} {1e3 * spare:10.4f} {1e3 * (own - spare):18.4f} {spares:12d}")
