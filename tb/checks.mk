@@ -92,12 +92,16 @@ $(POWER_DIR)/peak.window: $(CHECKS_DIR)/netlist.f
 	end=$$(sed -n 's/^FIGURE peak_end_ns \([0-9]*\)$$/\1/p' $(POWER_DIR)/peak.log); \
 	[ -n "$$start" ] && [ -n "$$end" ] && [ $$end -gt $$((start + 2)) ] && echo "$$start $$end" > $@
 
+# The peak run prints its figures after the window, so the run cut off at the window's end shows
+# none; its activity must span the window instead.
 $(POWER_DIR)/peak.saif: $(POWER_DIR)/peak.window
 	read start end < $<; \
 	taskset -c $(CHECK_CPUS) $(call sim_netlist_activity,tcf_tb,$(CHECKS_DIR)/netlist.f,+test=peak $(TB_PERIOD),$@.part,$(subst /,.,$(POWER_SCOPE)),$$(((start + 1) * 1000)),$$(((end - 1) * 1000))) \
 	    > $(POWER_DIR)/peak_window.log 2>&1; \
-	grep -q "^FIGURE peak_start_ns $$start$$" $(POWER_DIR)/peak_window.log \
-	    && ! grep -q 'BENCH FAIL' $(POWER_DIR)/peak_window.log || (tail -n 20 $(POWER_DIR)/peak_window.log; exit 1)
+	duration=$$(sed -n 's/^(DURATION \([0-9]*\))$$/\1/p' $@.part); \
+	grep -q '^test peak ' $(POWER_DIR)/peak_window.log && ! grep -q 'BENCH FAIL' $(POWER_DIR)/peak_window.log \
+	    && [ -n "$$duration" ] && [ $$duration -ge $$(((end - start - 3) * 1000)) ] \
+	    || (echo "peak window: activity over $$duration ps"; tail -n 20 $(POWER_DIR)/peak_window.log; exit 1)
 	mv $@.part $@
 
 $(POWER_DIR)/peak_pins.saif: $(POWER_DIR)/peak.saif scripts/pin_activity.py
