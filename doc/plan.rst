@@ -1400,12 +1400,10 @@ about 280 gates, and removes about 200. The new flip-flops take the nearest
 clock leaf with room and join a scan chain ahead of the nearest flip-flop of
 ``clk``; the new cells are placed between their pins and legalized with every
 other cell locked, and the changed nets are routed again. Setup and hold are
-then repaired on the changed endpoints alone, with the rest of the top held
-to its routed timing: a repair over the whole top on placement estimates
-buffered the ``flt_ready`` paths into T3 and took them from +24 to +7 ps.
-The grade's final stage reads the patched database, so every check and the
-hand-off see it. Two layouts of the corrected netlist from its floorplan
-ended at -26.7 and -25.2 ps (the grade's run record).
+then repaired on the changed endpoints and the new flip-flops alone, since
+placement estimates misjudge the routed paths of the rest of the top, which
+keep their routed timing. The grade's final stage reads the patched database,
+so every check and the hand-off see it.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~

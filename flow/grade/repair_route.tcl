@@ -59,8 +59,8 @@ estimate_parasitics -placement
 repair_design
 
 # The repair sees only the endpoints that the patch changed and those of the new flops. The rest
-# of the top keeps its routed timing, which estimates from the placement misjudge: on those the
-# whole-top repair added buffers to the flt_ready paths into T3 and took them from +24 to +7 ps.
+# of the top keeps its routed timing, which estimates from the placement misjudge, so a repair
+# there would buffer paths that need nothing, such as flt_ready into T3.
 set file [open [file join $stage_dir .. netlist cones.txt]]
 foreach line [split [read $file] \n] {
     lassign [split $line \t] kind name
