@@ -1391,12 +1391,11 @@ counters), ``ID`` 0x5443_4604. The correction is one RTL patch of the top's
 ``tcf_counters`` and ``tcf_apb`` (``eco/speed_grade_repair/rtl.patch``); the
 slice does not change. The grade's top is laid out from release 1.5's RTL as
 before, and the corrected RTL, synthesized apart, is patched into the routed
-database (``flow/repair.mk``): the cones of the 93 count and update registers
-and the three ``ID`` read bits whose logic differs, found by simulating both
-netlists from the same register values and stopped at nets of the routed top
-that carry the same values, so that the adders stay as routed. The patch adds
-the 19 flip-flops of the entries' count states and the last hit index, and
-about 280 gates, and removes about 200. The new flip-flops take the nearest
+database (``flow/repair.mk``): the corrected netlist's cones of every count
+and update register and of the ``ID`` read bits whose logic differs (found by
+simulating both netlists from the same register values), rebuilt back to their
+starting registers and ports. The patch adds the 19 flip-flops of the entries'
+count states and the last hit index and 584 gates, and removes 447. The new flip-flops take the nearest
 clock leaf with room and join a scan chain ahead of the nearest flip-flop of
 ``clk``; the new cells are placed between their pins and legalized with every
 other cell locked, and the changed nets are routed again. Setup and hold are

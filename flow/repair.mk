@@ -24,8 +24,11 @@ repair-source: change-source
 repair_run = STAGE_DIR=$(REPAIR_DIR)/$(1) VIEW_DIR=$(VIEW_DIR) THREADS=$(TOP_THREADS) RELEASE_DATABASE=$(REPAIR_BASE)/tcf.odb \
     PATCH=$(REPAIR_DIR)/netlist/patch.tcl LEAF_ROOM=$(REPAIR_LEAF_ROOM) $(call top_layout_run,$(2),$(REPAIR_DIR)/$(1)/$(3))
 
-# the patch: the corrected netlist's cones of the endpoints that differ, down to the routed top's
-# nets that carry the same values, with the slices' scan inputs left to the scan port registers
+# the patch: the corrected netlist's cones of the endpoints that differ, rebuilt back to their
+# starting registers and ports, with the slices' scan inputs left to the scan port registers.
+# Cones that stop at routed nets which carry the same values in random simulation left a
+# difference that the equivalence proof found, and every count and update register takes its new
+# cone, since that simulation missed the one difference at the top bit of a latched count.
 REPAIR_INPUTS_netlist := $(REPAIR_BASE)/stamp $(REPAIR_DIR)/synth/stamp scripts/eco_cones.py flow/repair.mk \
     flow/grade/repair_released.tcl flow/grade/repair_netlist.tcl flow/scan.tcl
 REPAIR_INPUTS_place := $(REPAIR_DIR)/netlist/stamp flow/eco/place.tcl flow/scan.tcl constraints/tcf.sdc flow/repair.mk
@@ -38,7 +41,9 @@ repair-netlist: revision2-route repair-synth
 	    { $(call repair_run,netlist,flow/grade/repair_released.tcl,released.log) > /dev/null && \
 	    python3 scripts/eco_cones.py --released $(REPAIR_DIR)/netlist/released.v --new $(REPAIR_DIR)/synth/tcf.v \
 	        $(addprefix --lef ,$(ECO_LEFS) $(VIEW_DIR)/tcf_slice.lef) --liberty "$(ECO_LIBERTY)" \
-	        --reuse logic --hold scan_en=0 --hold test_mode=0 --kept-port 'scan_out*' --kept-pin 'u_slice*/scan_in*' \
+	        --reuse starts --changed 'u_counters.latched*' --changed 'u_counters.running*' \
+        --changed 'u_counters.update_number*' --hold scan_en=0 --hold test_mode=0 --kept-port 'scan_out*' \
+        --kept-pin 'u_slice*/scan_in*' \
 	        --out $(REPAIR_DIR)/netlist/patch.tcl --report $(REPAIR_DIR)/netlist/cones.txt && \
 	    $(call repair_run,netlist,flow/grade/repair_netlist.tcl,log); })
 
