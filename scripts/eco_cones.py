@@ -265,6 +265,8 @@ def main():
     parser.add_argument("--kept-port", action="append", default=[], help="output ports that the layout rewires")
     parser.add_argument("--kept-pin", action="append", default=[],
                         help="INSTANCE/PIN of blocks whose input the layout rewires (such as scan inputs)")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="instances whose inputs take the new netlist's cones even where simulation finds no difference")
     parser.add_argument("--reuse", choices=["logic", "starts"], default="logic",
                         help="stop the cones at any released net of the same values, or only at the cones' starts")
     parser.add_argument("--out", required=True)
@@ -298,6 +300,9 @@ def main():
                                      for pattern in args.kept_pin):
             continue
         if point not in released_points:
+            changed.append(point)
+        elif point[0] == "pin" and point[2] not in ("CLK", "SE", "SI") and any(
+                re.fullmatch(pattern.replace("*", ".*"), point[1].replace("\\", "")) for pattern in args.changed):
             changed.append(point)
         elif not np.array_equal(released_sim.of(released_points[point]), new_sim.of(net)):
             changed.append(point)
