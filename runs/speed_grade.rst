@@ -459,3 +459,74 @@ What was not tried, or was not checked
   and it failed there (a listed miss of the bench as release 1.3 wrote it).
   The grade's bench patch makes the sweep span the same 62 ns of the read at
   every period; at 943 ps it is the same 66 steps.
+
+Class counter correction (release 1.5.1)
+----------------------------------------
+
+The corrected ``tcf_counters`` adds 19 flip-flops and changes the enables of
+the 93 count and update registers; the slice does not change. The top was
+first laid out again from the corrected netlist by the grade's stages, from
+its floorplan, and then, as taken, patched into release 1.5's routed top
+(plan, Class counter correction). Figures are the layout's extraction at SS
+(worst setup, paths under +15 ps out of 2,328 ends read by
+``make grade-classes``) and its hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what
+     - result
+     - taken
+   * - 19
+     - The corrected netlist laid out from its floorplan by the grade's
+       stages, unchanged.
+     - -26.7 / +12.1 ps, 1,330 ends under +15 ps: the counters' latched sum
+       (-26.7 ps, 26 cells with LVT full adders) and ``flt_ready`` into T3
+       (-20.3 ps). The detail placement's legalization took the repair's
+       +23.6 ps to -28.7 ps (release 1.5's: +32.5 to +16.3), the tree stage
+       began at -105 ps and its repair was taken back whole
+     - no
+   * - 20
+     - 19 with a second setup repair on the legal places in the detail
+       placement stage.
+     - -25.2 / +12.2 ps, 1,466 ends under +15 ps: the detail placement ended
+       at -0.2 ps, but the tree stage began at -68.8 ps, its first sizing
+       step went to -97.8 ps and the repair was taken back; T2 into the
+       counters through a hold branch cell of 55 ps at the merge row
+       (-25.2 ps), ``flt_ready`` into T3 (-23.8 ps)
+     - no
+   * - 21
+     - The correction as an ECO on release 1.5's routed top: the corrected
+       netlist's cones of the changed endpoints rebuilt from their starting
+       registers, placed, routed, and repaired over the whole top.
+     - -18.8 / +11.5 ps: the rebuilt sums' full-adder chains
+     - no
+   * - 22
+     - 21 with the cones stopped at routed nets that carry the same values,
+       so that the sums stay as routed (276 gates in place of 568).
+     - +7.1 / +12.3 ps: the whole-top repair on placement estimates saw
+       -224 ps and buffered the ``flt_ready`` paths into T3, which fell from
+       +24 to +7 ps; without any setup repair the new enables read
+       -167.7 ps
+     - no
+   * - 23
+     - 22 with setup and hold repaired on the changed endpoints and the new
+       flops alone (every other register input and output held out of the
+       repair), with the grade's hold margin of 12 ps.
+     - +17.4 / +12.4 ps, no end under +15 ps (release 1.5: +17.8 / +12.2
+       ps); 55 setup and 35 hold buffers. Sign-off's equivalence check then
+       found ``u_counters.latched[1][14]`` unlike the corrected netlist: the
+       random simulation had matched that endpoint as unchanged. With every
+       count and update register's cone taken anew it passed that register,
+       but the grade's own proof stayed inconclusive: a cone stopped at a
+       routed net that matched in simulation and still differed
+     - no
+   * - 24
+     - 23 with the cones of every count and update register taken anew and
+       rebuilt back to their starting registers and ports (584 gates added,
+       447 removed).
+     - +17.9 / +11.7 ps, no end under +15 ps; 8 design, 17 setup and 36 hold
+       buffers; the grade's proof EQUIVALENT, ``count_repeat`` and
+       ``count_missed`` pass on the final netlist
+     - yes
