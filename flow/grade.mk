@@ -17,6 +17,7 @@ GRADE_OVERLAY := flow/grade/overlay.txt
 # bench (flow/repair.mk).
 GRADE_VARS := BUILD=build RELEASE=1.4 TB_PERIOD=+period_ns=0.833 IR_MEMORY_MW=3.40 POWER_LOAD=peak \
     REVISION2_FINAL_TARGET=repair-route REVISION2_FINAL_STAMP=build/repair/route/stamp \
+    REVISION2_FINAL_SCRIPT=flow/grade/top_final.tcl \
     REVISION2_SOURCE=build/repair/src REVISION2_FILES='$$(REPAIR_FILES)' REVISION2_SOURCE_TARGET=repair-source
 
 .PHONY: grade-root

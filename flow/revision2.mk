@@ -42,7 +42,8 @@ revision2-route: ECO_PASS = fast
 # correction's route on it (flow/repair.mk)
 REVISION2_FINAL_TARGET ?= revision2-route
 REVISION2_FINAL_STAMP ?= $(REVISION2_DIR)/route/stamp
-$(eval $(call revision2_stage,final,$(REVISION2_FINAL_TARGET),$(REVISION2_FINAL_STAMP),flow/top/final.tcl))
+REVISION2_FINAL_SCRIPT ?= flow/top/final.tcl
+$(eval $(call revision2_stage,final,$(REVISION2_FINAL_TARGET),$(REVISION2_FINAL_STAMP),$(REVISION2_FINAL_SCRIPT)))
 
 .PHONY: revision2-place revision2-image revision2-final-image revision2-gds
 revision2-place: revision2-detail_place

@@ -1,5 +1,5 @@
-# 1.2 GHz grade: the final stage (flow/top/final.tcl) on the class counter correction's routed top
-source [file join [file dirname [info script]] load.tcl]
+# 1.2 GHz grade: the final stage of flow/top/final.tcl on the class counter correction's routed top
+source [file join [file dirname [file normalize [info script]]] .. top load.tcl]
 source [file join $top_dir corners.tcl]
 
 load_corners [file join .. repair route] {slow SS typical TT fast FF}
