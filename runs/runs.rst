@@ -442,3 +442,23 @@ file named.
      - 0 (router), drc PASS
      - 
      - make_signoff.rst
+   * - make signoff, clean checkout: release 1.5.1, the class counter correction as an ECO on the grade's routed top; own checks from the trunk layers' self-test on by hand after a0b4134
+     - 0dcc630, a0b4134
+     - slice SIGNOFF PASS (29, goals 3 of 3); top SIGNOFF PASS (29, goals 5 of 5); make signoff FAIL at the trunk layers' self-test, which passed by hand after the fix; release run not made
+     - +40.1 (slice), +17.5 (top)
+     - 0
+     - +9.1 (slice), +9.8 (top)
+     - 0
+     - 0 (router), drc PASS
+     - 1,712.9 (slice), 3,786.3 (top, own cells with spares)
+     - make_signoff.rst, speed_grade.rst
+   * - class counter correction, attempts 19 to 24
+     - 84e395b with each attempt's files
+     - layout's extraction at SS (func)
+     - -26.7, -25.2, -18.8, +7.1, +17.4, +17.9 (top)
+     - 
+     - +12.1, +12.2, +11.5, +12.3, +12.4, +11.7 (top)
+     - 0
+     - 0 (router)
+     - 
+     - speed_grade.rst

@@ -22,19 +22,25 @@ tcf_1200,bench_frame_cycles,1035
 tcf_1200,bench_idle_end_ns,8112
 tcf_1200,bench_idle_start_ns,3114
 tcf_1200,bench_latency_cycles,11
-tcf_1200,cell_area_um2,3760.34
+tcf_1200,bench_peak_beats_in,4084
+tcf_1200,bench_peak_beats_out,4084
+tcf_1200,bench_peak_both_echoes_pct,100
+tcf_1200,bench_peak_cycles,4084
+tcf_1200,bench_peak_end_ns,16805
+tcf_1200,bench_peak_start_ns,13403
+tcf_1200,cell_area_um2,3786.25
 tcf_1200,core_area_um2,153858
 tcf_1200,die_area_um2,154232
 tcf_1200,excepted_endpoints,930
 tcf_1200,exceptions,14
-tcf_1200,hold_slack_ns,0.011375
+tcf_1200,hold_slack_ns,0.009835
 tcf_1200,max_delays_ns,0.833
 tcf_1200,period_ns,0.833
-tcf_1200,power_mw,233.331
-tcf_1200,setup_slack_ns,0.018016
-tcf_1200,synth_cells,13790
-tcf_1200,timed_endpoints,32547
-tcf_1200,wire_length_um,417370
+tcf_1200,power_mw,258.484
+tcf_1200,setup_slack_ns,0.017451
+tcf_1200,synth_cells,13967
+tcf_1200,timed_endpoints,32661
+tcf_1200,wire_length_um,428096
 tcf_count_snapshot,bench_bist_macros,32
 tcf_count_snapshot,bench_frame_cycles,1035
 tcf_count_snapshot,bench_idle_end_ns,9155
@@ -129,6 +135,12 @@ tcf_slice_1200,bench_frame_cycles,1035
 tcf_slice_1200,bench_idle_end_ns,8112
 tcf_slice_1200,bench_idle_start_ns,3114
 tcf_slice_1200,bench_latency_cycles,11
+tcf_slice_1200,bench_peak_beats_in,4084
+tcf_slice_1200,bench_peak_beats_out,4084
+tcf_slice_1200,bench_peak_both_echoes_pct,100
+tcf_slice_1200,bench_peak_cycles,4084
+tcf_slice_1200,bench_peak_end_ns,16805
+tcf_slice_1200,bench_peak_start_ns,13403
 tcf_slice_1200,cell_area_um2,1712.93
 tcf_slice_1200,core_area_um2,13247.8
 tcf_slice_1200,die_area_um2,13760
@@ -136,7 +148,7 @@ tcf_slice_1200,excepted_endpoints,0
 tcf_slice_1200,exceptions,2
 tcf_slice_1200,hold_slack_ns,0.009098
 tcf_slice_1200,period_ns,0.833
-tcf_slice_1200,power_mw,26.4016
+tcf_slice_1200,power_mw,29.3085
 tcf_slice_1200,setup_slack_ns,0.04013
 tcf_slice_1200,synth_cells,9036
 tcf_slice_1200,timed_endpoints,15054
