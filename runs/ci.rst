@@ -127,3 +127,49 @@ The same six lanes, alone on the machine on a fresh clone with an empty build/
 and an empty ``HOME``: the early lane took 968 s, the top's function lane 443
 s, the change's 397 s, the ECO's 317 s, the grade's lane 512 s and the slice's
 function lane 9 s, 982 s in all, within the 20 minutes.
+
+Release 1.5.1: the delivered release's function lanes (746f011)
+---------------------------------------------------------------
+
+The top's function lane now runs sign-off's lock, design, bench and coverage
+on release 1.5.1's configuration (``signoff/tcf_1200.toml``, its RTL and bench
+at 833 ps), and a seventh lane its mutants; the slice's lane runs the grade's
+slice configuration and the open failures self-test. Each of the two top
+lanes builds the grade's bench, whose testbench module is one 10 MB C++ file
+and took about nine minutes to compile. One lane with all five checks, run
+alone in the development build, took 22 minutes (bench 628 s, coverage 636 s,
+mutants 1,326 s, all passed), which is why the mutants have a lane of their
+own. The seven lanes then ran on a fresh clone of 746f011 with an empty build/
+and an empty ``HOME``, beside make signoff's layout and sign-off of another
+build and beside layout and equivalence runs of the development build, so
+their time is not a time alone:
+
+.. code-block:: text
+
+   ci lane ci-function-top: passed in 1295 s
+   ci lane ci-function-mutants: passed in 904 s
+   ci lane ci-function-slice: passed in 13 s
+   ci lane ci-function-eco: passed in 366 s
+   ci lane ci-function-change: passed in 473 s
+   ci lane ci-early: passed in 1521 s
+   ci lane ci-grade: passed in 794 s
+   ci: 7 passed, 0 failed, 1521 s
+
+The same seven lanes on a fresh clone of 0dcc630, with an empty build/ and an
+empty ``HOME``, beside the own checks and the hand-off of make signoff on
+another build, so again not alone; every lane passed, the early lane last:
+
+.. code-block:: text
+
+   ci lane ci-function-top: passed in 1215 s
+   ci lane ci-function-mutants: passed in 835 s
+   ci lane ci-function-slice: passed in 12 s
+   ci lane ci-function-eco: passed in 349 s
+   ci lane ci-function-change: passed in 448 s
+   ci lane ci-early: passed in 1345 s
+   ci lane ci-grade: passed in 717 s
+   ci: 7 passed, 0 failed, 1345 s
+
+Neither run was alone on the machine, so whether the seven lanes stay within
+the 20 minutes alone was not measured; alone the early lane took 968 s and the
+top's function lane 443 s before, on release 1.0's RTL.

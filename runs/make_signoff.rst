@@ -514,3 +514,72 @@ read-clear netlist, row hold, trunks, spares, dry mapping). ``--record`` wrote
 the same figures to runs/signoff.csv as release 1.4's record. Releases 1.3.1,
 1.2, 1.1 and 1.0 were not built again.
 
+
+Release 1.5.1
+~~~~~~~~~~~~~
+
+Release 1.5.1 patches the class counter correction into the grade's routed top
+(flow/repair.mk), and sign-off's power and drop take the bench's peak run.
+``make signoff`` ran on a fresh clone of 0dcc630 with an empty build/ and an
+empty ``HOME``, with ``SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``:
+
+.. code-block:: text
+
+   open-failures-selftest: pass (0 min) open failures self-test: pass
+   layout: pass (10 min) wrote build/tcf_revision2/final/tcf.gds with 203 cells
+   signoff_tcf_slice_1200: pass (30 min) PASS: setup +40.1 ps, hold +9.1 ps, skew +36.7 ps, ir 0.477%, power 29.3 mW
+   signoff_tcf_1200: pass (50 min) PASS: setup +17.5 ps, hold +9.8 ps, skew +35.0 ps, ir 1.476%, power 258.5 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 6.12% of all cells, top 23.14%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 8.1% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 2.404% against 3%
+   ir-report: pass (4 min) ir-report: pass, VDD 2.048%, VSS 1.915% (limit 3.0%)
+   flat-timing: pass (1 min) worst setup +20.71 ps, hold +9.50 ps, skew 54.0 ps
+   peak-load: pass (0 min) peak load: pass, 4084 cycles from 3532 to 6933 ns, one beat in and out a cycle, both echoes valid
+   peak-load-selftest: pass (0 min) peak load: 1 beats in over 4084 cycles
+   equiv: pass (0 min) speed grade equivalence: pass
+   equiv-selftest: pass (0 min) speed grade equivalence self-test: pass
+   read-clear-netlist: pass (0 min) read-clear netlist: pass
+   group-arrival: OPEN, listed in signoff/pending (exit 2, 0 min) group arrival: pass
+   group-arrival-selftest: pass (0 min) group arrival self-test: pass
+   row-hold: pass (0 min)   3   u_slice3 u_slice7          24.2         22.7             51.0
+   trunks: pass (0 min) trunk layers: pass, 0.2% outside M5,M6,M7 (limit 10%)
+   trunks-selftest: FAIL (exit 2, 4 min) make[1]: Leaving directory 'the clone'
+   make signoff: FAIL after 106 min
+
+The top's route stage is release 1.5's final top, byte for byte (the same DEF),
+and the corrected top's final DEF equals the development build's. Both levels
+gave SIGNOFF PASS with 29 checks each (runs/signoff_tcf_slice_1200.txt,
+runs/signoff_tcf_1200.txt); the top's ``equiv`` and ``rtl`` compare the final
+and synthesized netlists with release 1.5.1's RTL, and its bench runs the new
+count tests and the peak run at 833 ps. ``--record`` wrote the new figures to
+runs/signoff.csv: the peak run's six, the top's cell area, hold, power, setup,
+synthesized cells, timed ends and wire length, and the slice's power at the
+peak. The group arrival step stayed open because its SS report fails on
+G_merge_0 alone, at -30.5 ps against the plan's -20 ps, no worse than its row.
+
+The trunk layers' self-test failed: it builds release 1.2's top revision in
+the grade's folder and expects its trunks to fail, but the grade's overlay of
+flow/top/final.tcl, which then made the corrected top's final stage, also
+made that revision's final stage read the corrected grade top, whose trunks
+pass. With the corrected top's final stage named by a variable of the second
+revision instead (a0b4134), the clone moved to a0b4134 and the remaining
+steps ran by hand on the same build, with the same environment:
+
+.. code-block:: text
+
+   trunks: trunk layers: pass, 0.2% outside M5,M6,M7 (limit 10%)
+   trunks-selftest: trunk layers self-test: pass
+   repair-groups: top cells 27088, 3786.25 um2, of them in the spine 3584.94 um2; spare cells 1644, 172.39 um2; top cells without them 25444, 3613.86 um2
+   spares: spares: pass
+   spare-dry-map: the 1.1 change fits in the north cluster, with 245 spares left (7 flop, 58 inverter, 135 buffer, 4 AND-OR 4-in, 3 AND-OR 6-in, 7 OR-AND 4-in, 11 NAND/NOR, 20 XOR)
+   top-power: workload       22.4500     0.1825            22.2675         1644
+   top-power: peak           24.5136     0.1825            24.3312         1644
+   handoff: 21 files in build/handoff
+
+The final stages of both top revisions ran again with the changed script
+variable; the corrected top's final DEF is unchanged. The hand-off took 13
+minutes. No release run (``--release``) was made for release 1.5.1: the
+figures that such a run compares with stand in runs/signoff.csv.

@@ -8,57 +8,62 @@ placed eight times under the top level `tcf`, on ASAP7. The specification is
 doc/plan.rst, the port and register behaviour doc/interface.rst, integration
 notes doc/integration.rst, the test plan doc/testplan.rst.
 
-This is release 1.5, the 1.2 GHz speed grade: `clk` at 833 ps at SS (0.63 V,
-100 C) in func and bist, with release 1.3's function (1.0's RTL with the count
-snapshot and read-clear patches, `ID` 0x5443_4603) and its cycle behaviour at
-every port (doc/plan.rst, Speed grade at 1.2 GHz). Both levels are laid out
-again at 833 ps by release 1.4's make targets, run in a folder of the grade's
-own whose listed files stand in for the 1.06 GHz grade's (flow/grade.mk,
-flow/grade/overlay.txt): each chain through the slices is registered at its
-scan ports, the slice's S2 window registers take their clock a buffer step
-later, the top's T2 merge rows all run 20 ps early, hold delay goes on the
-branches of tight ends, and both levels are synthesized with a 40 ps setup
-margin (runs/speed_grade.rst). Release 1.4, the 1.06 GHz grade, is still built
-by `make signoff RELEASE=1.4`, and the older releases as before.
+This is release 1.5.1, the 1.2 GHz speed grade with the class counters
+corrected: `clk` at 833 ps at SS (0.63 V, 100 C) in func and bist, with
+release 1.3's function, the class counter correction (a resend's correction
+goes to the counts that hold its original's classes, interface specification,
+Changes since release 1.5) and `ID` 0x5443_4604, and release 1.3's cycle
+behaviour at every port (doc/plan.rst, Speed grade at 1.2 GHz). Both levels
+are laid out at 833 ps by release 1.4's make targets, run in a folder of the
+grade's own whose listed files stand in for the 1.06 GHz grade's
+(flow/grade.mk, flow/grade/overlay.txt), as release 1.5 was; the correction
+is then an ECO on that routed top (flow/repair.mk, doc/plan.rst, Class counter
+correction), so the slice and every top cell outside the counters' cones are
+release 1.5's. Release 1.5 itself is built by `make signoff` at commit
+fb644c1, release 1.4 by `make signoff RELEASE=1.4`, and the older releases as
+before.
 
-The release 1.5 figures below come from `make signoff` on a clean checkout of
-commit fb644c1 with an empty build and an empty `HOME`, with `--record`, and
-from the release run on that build (runs/make_signoff.rst). Later commits add
-records, pending rows and documents and change no stage. The release 1.4
-column is that release's record.
+The release 1.5.1 figures below come from `make signoff` on a clean checkout
+of commit 0dcc630 with an empty build and an empty `HOME`, with `--record`,
+and from the own checks that its failure at the trunk layers' self-test left,
+run on the same build after the fix of a0b4134 (runs/make_signoff.rst). Later
+commits add records, pending rows and documents and change no stage's
+result. The
+release 1.5 column is that release's record.
 
-![routed top level of release 1.5](runs/tcf_1200_final.png)
+![routed top level of release 1.5.1](runs/tcf_1200_final.png)
 
 
 ## Targets and results
 
-| target | limit | release 1.5 (833 ps) | release 1.4 (943 ps) | run |
+| target | limit | release 1.5.1 (833 ps) | release 1.5 (833 ps) | run |
 |---|---|---|---|---|
 | frame of 1,024 beats, first input to last output | 1,038 cycles; grade 1,035 | 1,035 | 1,035 | sign-off `bench` (workload run) at the grade's period |
 | port-to-port latency without contention | 14 cycles; grade 11 | 11 | 11 | sign-off `bench` |
-| setup at SS, slice / top (extracted, 5% OCV) | 0 ps; grade +15 ps (goals) | +40.1 / +18.0 ps | +62.8 / +35.7 ps | sign-off `slack` (estimate on memory paths) |
-| hold at FF, slice / top | 0 ps; grade +8 ps (goals) | +9.1 / +11.4 ps | +9.6 / +10.3 ps | sign-off `slack` (estimate on memory paths) |
-| flat setup / hold across both levels | 0 ps; grade +10 / +8 ps | +26.41 / +9.50 ps | +29.29 / +9.57 ps | `make grade-revision2-flat-timing` |
-| clock skew across the hierarchy | 100 ps | 54.0 ps | 37.0 ps | `make grade-revision2-flat-timing` |
-| clock arrival by register group | each group within 10 ps of its plan | at FF every group; at SS every group but G_merge_0, at -30.5 ps against -20 ps (open) | every group | `make grade-revision2-group-arrival` |
-| port registers | grade 41.6 ps of sign-off's mean | within | within 47 ps | sign-off `clocks` |
-| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | sign-off, `--release` |
-| slice cells after layout | grade 13,290 | 11,860 | 12,082 | `make grade-revision2-vt-share` |
-| top's own cells after layout, spares apart | grade 24,306 | 25,180 (and 1,644 spares): missed, pending | 22,097 | `make grade-revision2-groups` |
-| hold buffers and delay cells at the top | grade 1,500 | 2,158 (scan paths 758): missed, pending | 716 (124) | `make grade-revision2-groups` |
-| standard-cell power at the workload (TT), slice / top | grade 27.96 / 22.37 mW | 26.4 / 22.36 mW (0.18 mW of the top's in the spares) | 23.3 / 18.64 mW | sign-off `power` (slice), `make grade-revision2-top-power` |
-| SLVT share of cells (final netlists) | 35% at each level | slice 1.26%, top 23.56%, total 6.18% | slice about 1%, top 10.85%, total 2.75% | `make grade-revision2-vt-share` |
+| setup at SS, slice / top (extracted, 5% OCV) | 0 ps; grade +15 ps (goals) | +40.1 / +17.5 ps | +40.1 / +18.0 ps | sign-off `slack` (estimate on memory paths) |
+| hold at FF, slice / top | 0 ps; grade +8 ps (goals) | +9.1 / +9.8 ps | +9.1 / +11.4 ps | sign-off `slack` (estimate on memory paths) |
+| flat setup / hold across both levels | 0 ps; grade +10 / +8 ps | +20.71 / +9.50 ps | +26.41 / +9.50 ps | `make grade-revision2-flat-timing` |
+| clock skew across the hierarchy | 100 ps | 54.0 ps | 54.0 ps | `make grade-revision2-flat-timing` |
+| clock arrival by register group | each group within 10 ps of its plan | at FF every group; at SS every group but G_merge_0, at -30.5 ps against -20 ps (open) | the same | `make grade-revision2-group-arrival` |
+| port registers | grade 41.6 ps of sign-off's mean | within | within | sign-off `clocks` |
+| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / not run | PASS / PASS / PASS | sign-off, `--release` |
+| slice cells after layout | grade 13,290 | 11,860 | 11,860 | `make grade-revision2-vt-share` |
+| top's own cells after layout, spares apart | grade 24,306 | 25,444 (and 1,644 spares): missed, pending | 25,180 | `make grade-revision2-groups` |
+| hold buffers and delay cells at the top | grade 1,500 | 2,194 (scan paths 766): missed, pending | 2,158 (758) | `make grade-revision2-groups` |
+| power at the workload (TT), slice / top's own cells | grade 27.96 / 22.37 mW | 26.4 (release 1.5's slice) / 22.45 mW (0.18 mW in the spares): the top missed, pending | 26.4 / 22.36 mW | sign-off `power` (slice, memories included), `make grade-revision2-top-power` |
+| power at the peak (TT), slice / top's own cells | | 29.3 / 24.51 mW | | sign-off `power` (slice), `make grade-revision2-top-power` |
+| SLVT share of cells (final netlists) | 35% at each level | slice 1.26%, top 23.14%, total 6.12% | slice 1.26%, top 23.56%, total 6.18% | `make grade-revision2-vt-share` |
 | planned repeaters' trunk wire outside M5 to M7 | revision 10% | 0.2% | 0.2% | `make grade-revision2-trunks` |
-| static IR drop at 1.25 x peak, memories at 3.40 mW, both levels | 3% per rail | VDD 1.81%, VSS 1.71% | VDD 1.58%, VSS 1.42% (memories at 3 mW) | `make grade-revision2-ir-report` (estimate) |
-| the same from sign-off's drops x 1.25 | 3% per rail | 2.13% worst | VDD 1.87%, VSS 1.72% | `make grade-revision2-ir-total` |
-| static IR drop at the peak, slice's / top's share | 0.8% / 1.6% | 0.416% / 1.33% | 0.320% / 1.17% | sign-off `ir` |
-| idle standard-cell power | 15% of full load | 9.7% | 9.5% | `make grade-revision2-idle-power` |
+| static IR drop at 1.25 x peak, memories at 3.40 mW, both levels | 3% per rail | VDD 2.05%, VSS 1.92% | VDD 1.81%, VSS 1.71% (at the workload) | `make grade-revision2-ir-report` (estimate) |
+| the same from sign-off's drops x 1.25 | 3% per rail | 2.40% worst | 2.13% worst (at the workload) | `make grade-revision2-ir-total` |
+| static IR drop at the peak, slice's / top's share | 0.8% / 1.6% | 0.477% / 1.48% | 0.416% / 1.33% (at the workload) | sign-off `ir` |
+| idle standard-cell power | 15% of full load | 8.1% of the peak | 9.7% of the workload | `make grade-revision2-idle-power` |
 | memory BIST on the final netlists | all 32 pass | 32 pass | 32 pass | `make grade-revision2-bist-netlist`, sign-off `gatesim` |
-| scan chains | 1,000 flip-flops, one clock each | slice 4 x 548; the 32 chains through the slices 550 with their scan port registers; top 6 x 650, 649, 70 | slice 4 x 548; top 6 x 650, 649, 70 | `make grade-revision2-scan-test` |
-| spare cells; the 1.1 change mapped onto the north cluster | fits | 1,644; fits | 1,644; fits, 106 left | `make grade-revision2-spares`, `grade-revision2-spare-dry-map` |
-| equivalence of the final top | proved | proved (the slices' scan inputs held at 0 with `scan_en`); the grade's proof equivalent | proved | sign-off `equiv`, `rtl`, `make grade-speed-equiv` |
-| top's own cells (synthesis) | 30,000 | 13,790 | 13,840 | sign-off `size` |
-| coverage, mutants (top) | 90%; 85% and 70% | lines 100%, branches 99.5%; mutants 96.7% and 90% | lines 100%, branches 99.5%; mutants 96.7% and 90% | sign-off `coverage`, `mutants` |
+| scan chains | 1,000 flip-flops, one clock each | slice 4 x 548; the 32 chains through the slices 550 with their scan port registers; top 5 x 650, 669, 649, 70 | slice 4 x 548; the 32 chains through the slices 550 with their scan port registers; top 6 x 650, 649, 70 | `make grade-revision2-scan-test` |
+| spare cells; the 1.1 change mapped onto the north cluster | fits | 1,644; fits, 245 left | 1,644; fits | `make grade-revision2-spares`, `grade-revision2-spare-dry-map` |
+| equivalence of the final top | proved | proved against the corrected RTL (the slices' scan inputs held at 0 with `scan_en`); the grade's proof equivalent | proved (the slices' scan inputs held at 0 with `scan_en`); the grade's proof equivalent | sign-off `equiv`, `rtl`, `make grade-speed-equiv` |
+| top's own cells (synthesis) | 30,000 | 13,967 | 13,790 | sign-off `size` |
+| coverage, mutants (top) | 90%; 85% and 70% | lines 99.6%, branches 99.1%; mutants 96.7% and 90% | lines 100%, branches 99.5%; mutants 96.7% and 90% | sign-off `coverage`, `mutants` |
 | DRC, LVS | no marker | both levels pass (sampled windows) | both levels pass (sampled windows) | sign-off `drc`, `lvs` |
 
 Where a row gives several limits, the first is the specification's and the
@@ -69,59 +74,64 @@ stated memory power.
 
 ## State
 
-Release 1.5 was built by one `make signoff` on a clean checkout of fb644c1
-with an empty build and an empty `HOME`, with `--record`
-(runs/make_signoff.rst), which ran end to end in 88 minutes and ended OPEN
-for one own check listed in signoff/pending (the group arrival, below). It
-laid both levels out at 833 ps, and both gave SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against its goals of
-+15 / +8 ps), the top with 29 (+18.0 / +11.4 ps, clocks, sdc, bench at 833
-ps, gatesim, equiv, rtl, drc, lvs, coverage and mutants among them). Sign-off's
-`equiv` and `rtl` on the top hold the slices' scan inputs at 0 beside
-`scan_en` and `test_mode`, since the grade's scan port registers drive them
-in the final top while the RTL takes them from the ports, and a slice reads
-them on its scan flops alone (doc/plan.rst, Speed grade at 1.2 GHz, Scan port
-registers); the grade's own proof (`make grade-speed-equiv`) runs beside them.
-The layout is byte for byte the one that 9e404b5 built, whose sign-off of the
-top failed those two checks on the slices' scan inputs before the change.
-The release run (`--release`) on that build gave SIGNOFF PASS in 49
-minutes, with 30 checks passed, the record among them (20 of 20 figures,
-runs/signoff_tcf_1200_release.txt); `--record` ran with make signoff, since
-sign-off refuses it beside `--release`.
+Release 1.5.1 was built by one `make signoff` on a clean checkout of 0dcc630
+with an empty build and an empty `HOME`, with `--record` and 12 sign-off cores
+(runs/make_signoff.rst). It laid both levels out as release 1.5 did, byte for
+byte to the top's route stage, patched the class counter correction into the
+routed top, and both levels gave SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against
+its goals of +15 / +8 ps, power 29.3 mW and IR 0.477% at the peak), the top
+with 29 (+17.5 / +9.8 ps, clocks, sdc, bench at 833 ps with the new count tests,
+gatesim, equiv and rtl against the corrected RTL, drc, lvs, coverage and
+mutants among them). Sign-off's power and drop now take the bench's peak run
+over its full-rate window, every slice at one pixel per cycle with both
+echoes valid, where they took the lighter workload run before. No release
+run (`--release`) was made for release 1.5.1; `--record` wrote the figures
+that such a run compares with (runs/signoff.csv).
 
-Every own check passed on the grade's layout but one: the scan test through
-all 40 chains (the 32 through the slices 550 flops long), the four-state run,
-the SLVT share, BIST on all 32 macros at 833 ps, idle power, both IR figures,
-flat timing (+26.41 / +9.50 ps, skew 54.0 ps), the grade's equivalence proof
-and its self-test, the read-clear bench runs on the final netlist, the group
-arrival self-test, row hold, the trunk layers and their self-test, the repair
-groups, the spare checks, the dry mapping and the top's power, and the
-hand-off (21 files). The group arrival report fails at SS on G_merge_0 alone
-(-30.5 ps against its plan of -20 ps, 0.5 ps past the report's bound), and
-stands open in signoff/pending.
-CI (`make ci`) passed on a clean clone of 9b06948 in 16.4 minutes, alone on
-the machine, its six lanes side by side (runs/ci.rst).
+The run then failed at the trunk layers' self-test, after 106 minutes: the
+grade's overlay of the top's final stage, with which the corrected top's
+final stage was first made, also stood in for release 1.2's top revision in
+the grade's folder, which that self-test reads. Every own check before it
+passed or stood open as listed: the scan test through all 40 chains, the
+four-state run, the SLVT share, BIST on all 32 macros at 833 ps, idle power
+(8.1% of the peak), both IR figures, flat timing (+20.71 / +9.50 ps, skew
+54.0 ps), the peak load check and its self-test, the grade's equivalence
+proof and its self-test, the read-clear bench runs on the final netlist, the
+group arrival (open on G_merge_0 alone at -30.5 ps, as its row allows) and
+its self-test, row hold and the trunk layers. With the corrected top's final
+stage named by a variable of the second revision (a0b4134), the build's final
+stages ran again and gave the same DEF, and the remaining own checks ran by
+hand on that build: the trunk layers' self-test, the repair groups, the spare
+checks, the dry mapping, the top's power and the hand-off (21 files), and
+all passed.
 
-Of the grade's targets, release 1.5 meets sign-off setup and hold at both
-levels, flat setup, hold and skew, the port registers' 41.6 ps, the slice's
-cells, the SLVT shares, both levels' power at the workload (the top's 22.36
-mW against 22.37), idle power, every IR figure, latency 11 and frame 1,035
-cycles at 833 ps and BIST on all 32 macros. It misses two, which stand in
-signoff/pending with their best figures (runs/speed_grade.rst): the top's own
-cells after layout (25,180 against 24,306) and its hold cells (2,158, 758 of
-them on scan paths, against 1,500), both from the tree and route stages'
-setup repair aimed at +25 ps and the ECO's hold margin of 12 ps, without which
-the top did not meet its setup goal (attempts 9 and 11). Attempt 16 gave
-24,402 cells and 1,248 hold cells, with rederived slice budgets, but left the
-top at -1.95 ps by the layout.
+CI (`make ci`) passed on clean clones of 746f011 and 0dcc630, its seven lanes
+side by side, in 25.4 and 22.4 minutes, each time beside other runs on the
+machine; its time alone was not measured, so the 20 minutes are not shown
+(runs/ci.rst).
 
-Releases 1.4, 1.3.1, 1.2, 1.1 and 1.0 are still built by the same make: `make
-signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and
-`RELEASE=1.0` (or `ECO=`). No file of theirs changed but shared make files
-that gained the grade's targets (flow/handoff.mk, scripts/make_signoff.sh,
-tools/eqcheck.mk, the Makefile), and their stages' inputs are unchanged.
-`make signoff RELEASE=1.4` on a clean clone of 9b06948 passed in 81 minutes
-with release 1.4's figures (runs/make_signoff.rst); the older releases' whole
-sign-offs were not run again.
+Of the grade's targets, release 1.5.1 meets what release 1.5 met but the top's
+power at the workload, which the correction's 19 flip-flops, 584 gates (for
+447 removed) and 61 repair buffers take to 22.45 mW against 22.37 mW (with
+the spares' 0.18 mW; 22.27 mW without them). It misses the top's own cells
+after layout (25,444 against 24,306) and its hold cells (2,194, 766 of them on
+scan paths, against 1,500), as release 1.5 did with 264 and 36 fewer; these stand in
+signoff/pending with their causes (runs/speed_grade.rst). The correction was
+first laid out anew from the corrected netlist, twice, and the top ended at
+-26.7 and -25.2 ps by the layout; as an ECO on the routed top it ends at
++17.9 ps with no path under +15 ps (runs/speed_grade.rst, attempts 19 to 24).
+
+Release 1.5 is built by `make signoff` on a checkout of fb644c1, whose files
+are its own. Releases 1.4, 1.3.1, 1.2, 1.1 and 1.0 are still built by the same
+make: `make signoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1`
+and `RELEASE=1.0` (or `ECO=`). No file of theirs changed but shared make
+files that gained the grade's targets (flow/handoff.mk, flow/revision2.mk,
+tb/checks.mk, scripts/make_signoff.sh, tools/eqcheck.mk, tools/synth.mk, the
+Makefile); their new variables default to the earlier stage inputs and
+check runs, which no run has checked since. `make signoff RELEASE=1.4` on a
+clean clone of 9b06948 passed in 81 minutes with release 1.4's figures
+(runs/make_signoff.rst); it was not run again after these make files changed,
+nor were the older releases' whole sign-offs.
 
 Open, and listed in the run records:
 
@@ -132,24 +142,39 @@ Open, and listed in the run records:
   in doc/plan.rst, and three slices laid out with rederived budgets left the
   top at -11.2, -1.95 and +0.6 ps by the layout (attempts 15, 16 and 18);
   flat timing passes on every such path (signoff/pending, `slice-budgets`);
-* the grade's missed targets: the top's own cells (25,180 against 24,306)
-  and hold cells (2,158 against 1,500) (signoff/pending, `top-cells` and
-  `hold-cells`);
+* the grade's missed targets: the top's own cells (25,444 against 24,306),
+  hold cells (2,194 against 1,500) and own power at the workload (22.45 mW
+  against 22.37 mW) (signoff/pending, `top-cells`, `hold-cells` and
+  `top-power-workload`);
 * the group arrival of G_merge_0 at SS (-30.5 ps against -20 ps), which the
-  route stage's setup repair moved with the clock tree;
+  route stage's setup repair moved with the clock tree; make signoff keeps
+  that step open only while it fails on that group alone, no further from its
+  plan (signoff/pending, `group-arrival`);
 * the bench as release 1.3 wrote it fails its APB reset sweep of a
   `RESEND_MISS` read at 833 ps (its 66 steps of `clk` end before the read);
   the grade's bench patch spans the same 62 ns at every period;
-* the T3 restructure for `flt_ready` was laid out once and not taken; no
-  RTL change lands in the grade;
+* the T3 restructure for `flt_ready` was laid out once and not taken; the
+  grade's only RTL change is the class counter correction;
+* releases 1.0 to 1.5 keep the class counter fault that release 1.5.1
+  corrects (interface specification, Changes since release 1.5), since their
+  RTL is frozen;
+* the count tests start from a core reset, so every echo in them is classed
+  new and only `COUNT_NEW` carries their figure, and a second resend's
+  comparison with a missed resend's entry reads the same word as a fresh
+  read would;
+* CI's time with the delivered release's function lanes was measured only
+  beside other runs (25.4 and 22.4 minutes), not alone against the 20 minutes;
+* no release run (`--release`) was made for release 1.5.1, and make signoff
+  on 0dcc630 failed at the trunk layers' self-test, whose remaining own checks
+  ran by hand on its build after the fix (a0b4134);
 * the bench models no metastability, so a synchroniser that resolves late,
   which widens the order-free window of a `RESEND_MISS` read (interface
   specification, Registers), is not simulated;
 * the four-lane bench build runs none of the read-clear tests, and a
   saturated read during traffic is not tried;
 * the mutation survivors that no port shows with eight compare lanes (three
-  at the top, five at the slice, runs/mutants_yosys_read.rst and
-  runs/mutants_slice.rst);
+  at the top, 31, 99 and 104 in release 1.5.1's draw, and five at the slice,
+  runs/mutants_yosys_read.rst and runs/mutants_slice.rst);
 * DRC runs on sampled windows, and LVS traces the GDS to the cells' pins,
   since the kit has no LVS deck;
 * the memories have a typical Liberty view only, so memory paths at SS and FF,
@@ -162,13 +187,14 @@ Open, and listed in the run records:
 ## Hand-off
 
 `make handoff` writes build/handoff/ from the 1.2 GHz grade's layout (release
-1.5; `make handoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1`
+1.5.1; `make handoff RELEASE=1.4`, `RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1`
 and `RELEASE=1.0` write the earlier releases'): the GDS of the slice and of
 the top (merged, eight slices inside), the LEF and the SS, TT and FF Liberty
 of both levels at 833 ps, the final netlist and SPEF of each level (the kit
 has one extraction rule set), the SDC of each level in each mode (func,
-shift, bist), and the static drop report at the stated load, each memory at
-3.40 mW, with a drop map of each level. The grade's slice LEF and Liberty are
+shift, bist), and the static drop report at 1.25 times the peak load (the
+bench's peak run on the final netlists), each memory at 3.40 mW, with a drop
+map of each level. The grade's slice LEF and Liberty are
 also committed in views/grade_1200/ (release 1.0's in views/) and held equal
 to a fresh build by sign-off's rebuilt check. doc/integration.rst lists every
 view, how it is made and what rests on an estimate, and what changes for the
@@ -176,18 +202,21 @@ SoC with the grade.
 
 ## Use
 
-    make ci            # the test command: sign-off's function checks (and the ECO's and the
-                       # change's bench), the slice flow through placement with its gate,
-                       # equivalence, floorplan checks, both top revisions placed, the early
-                       # constraint checks of both levels and both revisions, and the 1.2 GHz
-                       # grade's slice and top placed with their early checks, in six lanes side
-                       # by side (logs in build/ci/)
+    make ci            # the test command: sign-off's function checks of the delivered release
+                       # (release 1.5.1's RTL and bench at 833 ps, with mutants and coverage) and
+                       # the ECO's and the change's bench, the slice flow through placement with
+                       # its gate, equivalence, floorplan checks, both top revisions placed, the
+                       # early constraint checks of both levels and both revisions, and the
+                       # 1.2 GHz grade's slice and top placed with their early checks, in seven
+                       # lanes side by side (logs in build/ci/)
     make signoff       # from a clean checkout: the 1.2 GHz grade's slice and top to GDS, the
                        # sign-off of both, every own check on the grade and the hand-off;
                        # RELEASE=1.4 builds release 1.4 (the 1.06 GHz grade), RELEASE=1.3
                        # release 1.3.1, RELEASE=1.2, 1.1 and 1.0 (or ECO=) the earlier ones
     make handoff       # the hand-off views of both levels in build/handoff/
-    make grade-layout  # the grade: both levels at 833 ps to GDS, in the grade's folder
+    make grade-layout  # the grade: both levels at 833 ps to GDS, in the grade's folder, with the
+                       # class counter correction patched into the routed top
+    make grade-repair-route   # the correction's ECO stages alone: patch, place, route
     make grade-TARGET  # any release 1.4 target run in the grade's folder at 833 ps, such as
                        # grade-revision2-gds, grade-revision2-scan-test, grade-revision2-CHECK
     make grade-speed-equiv grade-speed-equiv-selftest   # the grade's equivalence proof
@@ -213,7 +242,9 @@ SoC with the grade.
     make tcf_slice-gds tcf-gds        # both levels of release 1.0 to GDS
     make scan-test vt-share bist-netlist idle-power ir-total ir-report flat-timing
                        # the own checks of release 1.0; revision-CHECK, change-CHECK,
-                       # revision2-CHECK and grade-revision2-CHECK run each on 1.2, 1.3, 1.4, 1.5
+                       # revision2-CHECK and grade-revision2-CHECK run each on 1.2, 1.3, 1.4,
+                       # 1.5.1; grade-revision2-peak-load checks the peak run's window
+    make open-failures-selftest   # the rule by which make signoff keeps a listed own check open
 
 build/ holds every result and is rebuilt by make from the committed files.
 
