@@ -581,5 +581,74 @@ steps ran by hand on the same build, with the same environment:
 
 The final stages of both top revisions ran again with the changed script
 variable; the corrected top's final DEF is unchanged. The hand-off took 13
-minutes. No release run (``--release``) was made for release 1.5.1: the
-figures that such a run compares with stand in runs/signoff.csv.
+minutes. No release run (``--release``) was made on that build; the next
+subsection has the run to its end and the release run.
+
+Release 1.5.1 on 3359aab, to its end, and the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once on a fresh clone of 3359aab, which holds the fix of
+a0b4134, with an empty build/ and an empty ``HOME``, with
+``SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``, and ran to its end in 114
+minutes:
+
+.. code-block:: text
+
+   open-failures-selftest: pass (0 min) open failures self-test: pass
+   layout: pass (8 min) wrote build/tcf_revision2/final/tcf.gds with 203 cells
+   signoff_tcf_slice_1200: pass (25 min) PASS: setup +40.1 ps, hold +9.1 ps, skew +36.7 ps, ir 0.477%, power 29.3 mW
+   signoff_tcf_1200: pass (49 min) PASS: setup +17.5 ps, hold +9.8 ps, skew +35.0 ps, ir 1.476%, power 258.5 mW
+   scan-test: pass (0 min) chain 39: 70 flops, true, as traced
+   bench-4state: pass (0 min) BENCH PASS
+   vt-share: pass (0 min) SLVT 6.12% of all cells, top 23.14%
+   bist-netlist: pass (0 min) FIGURE bist_macros 32
+   idle-power: pass (2 min) idle power passes: 8.1% of the full load against 15%
+   ir-total: pass (0 min) ir total passes: worst 2.404% against 3%
+   ir-report: pass (5 min) ir-report: pass, VDD 2.048%, VSS 1.915% (limit 3.0%)
+   flat-timing: pass (1 min) worst setup +20.71 ps, hold +9.50 ps, skew 54.0 ps
+   peak-load: pass (0 min) peak load: pass, 4084 cycles from 3532 to 6933 ns, one beat in and out a cycle, both echoes valid
+   peak-load-selftest: pass (0 min) peak load: 1 beats in over 4084 cycles
+   equiv: pass (0 min) speed grade equivalence: pass
+   equiv-selftest: pass (0 min) speed grade equivalence self-test: pass
+   read-clear-netlist: pass (0 min) read-clear netlist: pass
+   group-arrival: OPEN, listed in signoff/pending (exit 2, 0 min) group arrival: pass [build/make_signoff/group-arrival.log]
+   group-arrival-selftest: pass (0 min) group arrival self-test: pass
+   row-hold: pass (0 min)   3   u_slice3 u_slice7          24.2         22.7             51.0
+   trunks: pass (0 min) trunk layers: pass, 0.2% outside M5,M6,M7 (limit 10%)
+   trunks-selftest: pass (4 min) trunk layers self-test: pass
+   repair-groups: pass (0 min) top cells 27088 with 1644 spare cells, 4923 long-wire buffers
+   spares: pass (0 min) spares: pass
+   spare-dry-map: pass (3 min) the 1.1 change fits in the north cluster, with 245 spares left (7 flop, 58 inverter, 135 buffer, 4 AND-OR 4-in, 3 AND-OR 6-in, 7 OR-AND 4-in, 11 NAND/NOR, 20 XOR)
+   top-power: pass (1 min) workload           8.8808       8.8982  u_slice6
+   handoff: pass (7 min) 21 files in build/handoff
+   make signoff: OPEN (1 own checks listed in signoff/pending) after 114 min
+
+Every step passed but the group arrival, which stood open as signoff/pending
+lists it: its SS report fails on G_merge_0 alone, at -30.5 ps against the
+plan's -20 ps, no worse than the row, and the step's figure line is the FF
+report's ``pass``. The top-power line is the last of its log, the slices'
+mean at the workload; the top's own cells read 22.4500 mW at the workload
+(0.1825 mW in the spares) and 24.5136 mW at the peak, and the repair groups
+25,444 top cells without the 1,644 spares, as on 0dcc630. Both levels gave
+SIGNOFF PASS with 29 checks each (runs/signoff_tcf_slice_1200.txt,
+runs/signoff_tcf_1200.txt), with the same figures as the run on 0dcc630:
+``--record`` wrote to runs/signoff.csv exactly what it held, so the file did
+not change. The slice's and the corrected top's final DEFs equal the
+development build's, as the run on 0dcc630's did. The trunk layers'
+self-test, which failed on 0dcc630, passed: it builds release 1.2's top
+revision in the grade's folder, and that revision's final stage now reads
+its own script.
+
+The release run (``--release``) of the grade's top on that build, with the
+same environment (``signoff run signoff/tcf_1200.toml -j 12 --release``),
+took 56 minutes and gave SIGNOFF PASS: 30 checks passed, the record among
+them (26 of 26 items: all 24 figures listed and measured, each equal to
+its record in runs/signoff.csv), and equiv and rtl with the note
+"compared only with scan_en = 0, test_mode = 0, u_slice*/scan_in* = 0"
+(runs/signoff_tcf_1200_release.txt). No release run was made of the slice,
+as for release 1.5.
+
+The excerpt files under runs/ hold each configuration's latest run; the
+excerpts of the earlier runs named above stand in the commits that recorded
+them (release 1.5's on fb644c1 in 566b8be, release 1.5.1's on 0dcc630 in
+4fd3566).

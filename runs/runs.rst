@@ -462,3 +462,13 @@ file named.
      - 0 (router)
      - 
      - speed_grade.rst
+   * - make signoff, clean checkout, to its end: release 1.5.1; then the release run of the top on its build
+     - 3359aab
+     - slice SIGNOFF PASS (29, goals 3 of 3); top SIGNOFF PASS (29, goals 5 of 5); every own check passed but the group arrival (open as listed); release run SIGNOFF PASS (30, record 26 of 26)
+     - +40.1 (slice), +17.5 (top)
+     - 0
+     - +9.1 (slice), +9.8 (top)
+     - 0
+     - 0 (router), drc PASS
+     - 1,712.9 (slice), 3,786.3 (top, own cells with spares)
+     - make_signoff.rst

@@ -23,13 +23,11 @@ release 1.5's. Release 1.5 itself is built by `make signoff` at commit
 fb644c1, release 1.4 by `make signoff RELEASE=1.4`, and the older releases as
 before.
 
-The release 1.5.1 figures below come from `make signoff` on a clean checkout
-of commit 0dcc630 with an empty build and an empty `HOME`, with `--record`,
-and from the own checks that its failure at the trunk layers' self-test left,
-run on the same build after the fix of a0b4134 (runs/make_signoff.rst). Later
-commits add records, pending rows and documents and change no stage's
-result. The
-release 1.5 column is that release's record.
+The release 1.5.1 figures below come from one `make signoff` on a clean
+checkout of commit 3359aab with an empty build and an empty `HOME`, with
+`--record`, and from the release run (`--release`) of the top on its build
+(runs/make_signoff.rst). Later commits add records and documents and change
+no stage's result. The release 1.5 column is that release's record.
 
 ![routed top level of release 1.5.1](runs/tcf_1200_final.png)
 
@@ -46,7 +44,7 @@ release 1.5 column is that release's record.
 | clock skew across the hierarchy | 100 ps | 54.0 ps | 54.0 ps | `make grade-revision2-flat-timing` |
 | clock arrival by register group | each group within 10 ps of its plan | at FF every group; at SS every group but G_merge_0, at -30.5 ps against -20 ps (open) | the same | `make grade-revision2-group-arrival` |
 | port registers | grade 41.6 ps of sign-off's mean | within | within | sign-off `clocks` |
-| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / not run | PASS / PASS / PASS | sign-off, `--release` |
+| sign-off verdict, slice / top / release run | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | sign-off, `--release` |
 | slice cells after layout | grade 13,290 | 11,860 | 11,860 | `make grade-revision2-vt-share` |
 | top's own cells after layout, spares apart | grade 24,306 | 25,444 (and 1,644 spares): missed, pending | 25,180 | `make grade-revision2-groups` |
 | hold buffers and delay cells at the top | grade 1,500 | 2,194 (scan paths 766): missed, pending | 2,158 (758) | `make grade-revision2-groups` |
@@ -74,36 +72,37 @@ stated memory power.
 
 ## State
 
-Release 1.5.1 was built by one `make signoff` on a clean checkout of 0dcc630
-with an empty build and an empty `HOME`, with `--record` and 12 sign-off cores
-(runs/make_signoff.rst). It laid both levels out as release 1.5 did, byte for
-byte to the top's route stage, patched the class counter correction into the
-routed top, and both levels gave SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against
-its goals of +15 / +8 ps, power 29.3 mW and IR 0.477% at the peak), the top
-with 29 (+17.5 / +9.8 ps, clocks, sdc, bench at 833 ps with the new count tests,
+Release 1.5.1 was built by one `make signoff` on a clean checkout of 3359aab
+with an empty build and an empty `HOME`, with `--record` and 12 sign-off
+cores, which ran to its end in 114 minutes (runs/make_signoff.rst). It laid
+both levels out as release 1.5 did, byte for byte to the top's route stage,
+patched the class counter correction into the routed top, and both levels
+gave SIGNOFF PASS: the slice with 29 checks (+40.1 / +9.1 ps against its
+goals of +15 / +8 ps, power 29.3 mW and IR 0.477% at the peak), the top with
+29 (+17.5 / +9.8 ps, clocks, sdc, bench at 833 ps with the new count tests,
 gatesim, equiv and rtl against the corrected RTL, drc, lvs, coverage and
-mutants among them). Sign-off's power and drop now take the bench's peak run
+mutants among them). Sign-off's power and drop take the bench's peak run
 over its full-rate window, every slice at one pixel per cycle with both
-echoes valid, where they took the lighter workload run before. No release
-run (`--release`) was made for release 1.5.1; `--record` wrote the figures
-that such a run compares with (runs/signoff.csv).
+echoes valid. Every own check but one passed: the scan test through all 40 chains,
+the four-state run, the SLVT share, BIST on all 32 macros at 833 ps, idle
+power (8.1% of the peak), both IR figures, flat timing (+20.71 / +9.50 ps,
+skew 54.0 ps), the peak load check and its self-test, the grade's
+equivalence proof and its self-test, the read-clear bench runs on the final
+netlist, the group arrival's self-test, row hold, the trunk layers and their
+self-test, the repair groups, the spare checks, the dry mapping, the top's
+power and the hand-off (21 files). The group arrival stood open as
+signoff/pending lists it, on G_merge_0 alone at -30.5 ps, so the run ended
+OPEN with that one own check. `--record` wrote the same figures to
+runs/signoff.csv as the records already held. The release run of the top on
+that build gave SIGNOFF PASS with 30 checks, the record among them (each of
+its 24 figures equal to the recorded one), in 56 minutes
+(runs/signoff_tcf_1200_release.txt).
 
-The run then failed at the trunk layers' self-test, after 106 minutes: the
-grade's overlay of the top's final stage, with which the corrected top's
-final stage was first made, also stood in for release 1.2's top revision in
-the grade's folder, which that self-test reads. Every own check before it
-passed or stood open as listed: the scan test through all 40 chains, the
-four-state run, the SLVT share, BIST on all 32 macros at 833 ps, idle power
-(8.1% of the peak), both IR figures, flat timing (+20.71 / +9.50 ps, skew
-54.0 ps), the peak load check and its self-test, the grade's equivalence
-proof and its self-test, the read-clear bench runs on the final netlist, the
-group arrival (open on G_merge_0 alone at -30.5 ps, as its row allows) and
-its self-test, row hold and the trunk layers. With the corrected top's final
-stage named by a variable of the second revision (a0b4134), the build's final
-stages ran again and gave the same DEF, and the remaining own checks ran by
-hand on that build: the trunk layers' self-test, the repair groups, the spare
-checks, the dry mapping, the top's power and the hand-off (21 files), and
-all passed.
+Release 1.5.1 is therefore not signed off in full as the requirements define
+it: the group arrival step stands open, and the grade's targets for the top's
+own cells, its hold cells and its own power at the workload are missed, with
+the slice budgets' derivation (signoff/pending, and below). Hand-off and
+release went on from this routed database.
 
 CI (`make ci`) passed on clean clones of 746f011 and 0dcc630, its seven lanes
 side by side, in 25.4 and 22.4 minutes, each time beside other runs on the
@@ -164,9 +163,6 @@ Open, and listed in the run records:
   read would;
 * CI's time with the delivered release's function lanes was measured only
   beside other runs (25.4 and 22.4 minutes), not alone against the 20 minutes;
-* no release run (`--release`) was made for release 1.5.1, and make signoff
-  on 0dcc630 failed at the trunk layers' self-test, whose remaining own checks
-  ran by hand on its build after the fix (a0b4134);
 * the bench models no metastability, so a synchroniser that resolves late,
   which widens the order-free window of a `RESEND_MISS` read (interface
   specification, Registers), is not simulated;
