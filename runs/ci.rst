@@ -40,6 +40,11 @@ its exit.
        inputs held in the top's sign-off comparison, its records and README)
      - 982 s (16.4 min)
      - passed
+   * - fc7e5d8
+     - seven lanes side by side, alone (release 1.5.1: the delivered
+       release's function lanes and their mutants)
+     - 1,481 s (24.7 min)
+     - passed, over the aim
 
 Release 1.3's 23 minutes were measured while ``make signoff`` shared the
 machine.
@@ -170,6 +175,23 @@ another build, so again not alone; every lane passed, the early lane last:
    ci lane ci-grade: passed in 717 s
    ci: 7 passed, 0 failed, 1345 s
 
-Neither run was alone on the machine, so whether the seven lanes stay within
-the 20 minutes alone was not measured; alone the early lane took 968 s and the
-top's function lane 443 s before, on release 1.0's RTL.
+Neither run was alone on the machine. The same seven lanes then ran alone on
+the machine, on a fresh clone of fc7e5d8 (release 1.5.1's records of its make
+signoff on 3359aab) with an empty build/ and an empty ``HOME``; every lane
+passed, in 1,481 s (24.7 minutes by ``time .ci/run``), over the 20 minutes:
+
+.. code-block:: text
+
+   ci lane ci-function-top: passed in 1321 s
+   ci lane ci-function-mutants: passed in 924 s
+   ci lane ci-function-slice: passed in 15 s
+   ci lane ci-function-eco: passed in 406 s
+   ci lane ci-function-change: passed in 490 s
+   ci lane ci-early: passed in 1481 s
+   ci lane ci-grade: passed in 859 s
+   ci: 7 passed, 0 failed, 1481 s
+
+Alone, the early lane took 1,481 s, where it took 968 s with release 1.5
+(9b06948), and the top's function lane 1,321 s, where it took 443 s on
+release 1.0's RTL: the seven lanes share the machine's cores, and each of the
+two top lanes builds the grade's bench.

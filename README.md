@@ -104,10 +104,10 @@ own cells, its hold cells and its own power at the workload are missed, with
 the slice budgets' derivation (signoff/pending, and below). Hand-off and
 release went on from this routed database.
 
-CI (`make ci`) passed on clean clones of 746f011 and 0dcc630, its seven lanes
-side by side, in 25.4 and 22.4 minutes, each time beside other runs on the
-machine; its time alone was not measured, so the 20 minutes are not shown
-(runs/ci.rst).
+CI (`make ci`) passed on a clean clone of fc7e5d8, its seven lanes side by
+side and alone on the machine, in 1,481 s (24.7 minutes), over its aim of 20
+minutes; the early lane and the top's function lane, which builds the
+grade's bench, take longest (runs/ci.rst).
 
 Of the grade's targets, release 1.5.1 meets what release 1.5 met but the top's
 power at the workload, which the correction's 19 flip-flops, 584 gates (for
@@ -161,8 +161,8 @@ Open, and listed in the run records:
   new and only `COUNT_NEW` carries their figure, and a second resend's
   comparison with a missed resend's entry reads the same word as a fresh
   read would;
-* CI's time with the delivered release's function lanes was measured only
-  beside other runs (25.4 and 22.4 minutes), not alone against the 20 minutes;
+* CI takes 24.7 minutes alone with the delivered release's function lanes
+  (fc7e5d8), over its aim of 20 minutes;
 * the bench models no metastability, so a synchroniser that resolves late,
   which widens the order-free window of a `RESEND_MISS` read (interface
   specification, Registers), is not simulated;
